@@ -1,0 +1,85 @@
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/vdec.toml
+PYTHON ?= python3
+
+.DEFAULT_GOAL := ci
+
+-include flow/flow.mk
+-include model/model.mk
+
+FLOW_DIR ?= build/flow
+PLACED_ODB := $(FLOW_DIR)/08_detail_place.odb
+FINAL_ODB := $(FLOW_DIR)/final.odb
+FINAL_GDS := $(FLOW_DIR)/final.gds
+VIEWS_DIR := build/views
+
+.PHONY: ci signoff-ci early bench xcheck xcheck-selftest views signoff signoff-own
+
+# SIGN-OFF CHECKS IN CI
+# Mutants join once the bench passes, coverage at RTL freeze.
+CI_CHECKS ?= lock,design,bench
+
+signoff-ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+
+early: $(PLACED_ODB)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)
+
+# OWN CHECKS
+bench:
+	bash tb/run_bench.sh
+
+xcheck:
+	bash scripts/xcheck.sh
+
+# The four-state simulation must fail when rst_pix_n is never asserted.
+xcheck-selftest:
+	@if bash scripts/xcheck.sh --no-pixel-reset > build/xcheck_selftest.log 2>&1; then \
+	  echo "xcheck passed without the pixel reset"; exit 1; \
+	else \
+	  echo "xcheck failed without the pixel reset, as it must"; \
+	fi
+
+# CONTINUOUS INTEGRATION
+# Every step runs even when an earlier one fails, so that one landing shows all failures.
+CI_STEPS ?= signoff-ci ci-place early check-floorplan xcheck model-test
+CI_MINUTES_ci-place := 100
+CI_MINUTES_DEFAULT := 20
+
+ci:
+	@mkdir -p build
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  case $$step in ci-place) minutes=$(CI_MINUTES_ci-place) ;; *) minutes=$(CI_MINUTES_DEFAULT) ;; esac; \
+	  echo "=== $$step (limit $$minutes min)"; \
+	  start=$$(date +%s); \
+	  if timeout $${minutes}m $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; result=FAILED; \
+	  fi; \
+	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed steps:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing models and parasitics at both corners, netlist and SDC of each mode.
+views: $(FINAL_ODB) $(FINAL_GDS) scripts/write_views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/vdec.gds
+	openroad -no_init -no_splash -exit scripts/write_views.tcl -- $(FINAL_ODB) $(VIEWS_DIR) \
+	  > $(VIEWS_DIR)/write_views.log 2>&1 || { tail -30 $(VIEWS_DIR)/write_views.log; exit 1; }
+	@ls -l $(VIEWS_DIR)
+
+# FULL SIGN-OFF
+# Hours long, so it stays out of CI. The command and the project's own scripts all run,
+# and the target fails if any of them fails.
+signoff-own: xcheck xcheck-selftest check-floorplan model-test
+
+signoff: $(FINAL_ODB) $(FINAL_GDS)
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
