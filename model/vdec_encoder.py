@@ -3,7 +3,8 @@ import random
 from vdec_model import (
     ADDRESS_OF, BLOCK_WIDTH, MUX_BITS, PACKET_CONFIG, PACKET_DATA, PADDING_BITS,
     block_qp, clamp, group_length, hadamard, initial_fullness, inverse_transform,
-    neighbours, predict, reconstruct, request_order, reset_registers, rgb_to_ycocg,
+    neighbours, predict, reconstruct, register_value, request_order, reset_registers,
+    rgb_to_ycocg,
     update_fullness, ycocg_to_rgb,
 )
 
@@ -34,8 +35,17 @@ def value_size(value):
     return (-value - 1).bit_length() + 1
 
 
+def group_size(values):
+    return max(value_size(value) for value in values)
+
+
+def group_values(coefficients, step):
+    band, first = divmod(step, 2)
+    return coefficients[band][4 * first:4 * first + 4]
+
+
 def write_group(writer, values):
-    size = max(value_size(value) for value in values)
+    size = group_size(values)
     writer.put((1 << size) - 1, size)
     if size < 12:
         writer.put(0, 1)
@@ -67,14 +77,37 @@ class Encoder:
 
     offsets: 'zero', 'random' (uniform -2 to +1) or a list of offsets, one a block.
     ties: 'lowest' takes the lowest mode number among equal costs, 'random' draws one.
+    guard moves the offset towards a lower QP where the block would underflow the rate buffer,
+    and towards a higher one where it would overflow.
     """
 
-    def __init__(self, registers, seed=1, offsets="zero", ties="random", padding=True):
+    def __init__(self, registers, seed=1, offsets="zero", ties="random", padding=True, guard=True):
         self.registers = registers
+        self.guard = guard
         self.random = random.Random(seed)
         self.offsets = offsets
         self.ties = ties
         self.padding = padding
+
+    def trial(self, residuals, fullness, offset):
+        """Coefficients, group lengths and padding of a block at one QP offset."""
+        registers = self.registers
+        trial = EncodedPicture()
+        trial.qp = block_qp(fullness, offset, registers)
+        trial.coefficients = [[[quantize(value, trial.qp) for value in band]
+                               for band in forward_transform(residual)] for residual in residuals]
+        trial.lengths = [[group_length(group_size(group_values(coefficients, step)))
+                          for step in range(4)] for coefficients in trial.coefficients]
+        trial.bits = 6 + sum(map(sum, trial.lengths))
+        trial.code = 0
+        if self.padding:
+            while (trial.code < 3 and fullness + trial.bits + PADDING_BITS[trial.code]
+                   < registers["BLOCK_BITS"]):
+                trial.code += 1
+        total = fullness + trial.bits + PADDING_BITS[trial.code] - registers["BLOCK_BITS"]
+        trial.low = total < 0
+        trial.high = total > registers["RC_SIZE"]
+        return trial
 
     def choose_offset(self, block):
         if self.offsets == "zero":
@@ -137,18 +170,27 @@ class Encoder:
                 candidates = [mode for mode in enabled if costs[mode] == best]
                 mode = candidates[0] if self.ties == "lowest" else self.random.choice(candidates)
 
-                # quantize and reconstruct through the decoder functions
+                # quantize, moving the QP offset when the rate buffer would leave its range
                 offset = self.choose_offset(block)
-                qp = block_qp(fullness, offset, registers)
-                block_groups = []
+                residuals = []
                 for component in range(3):
                     prediction = predict(mode, component, *edges[component])
-                    residual = [[original[component][row][column] - prediction[row][column]
-                                 for column in range(8)] for row in range(2)]
-                    coefficients = [[quantize(value, qp) for value in band]
-                                    for band in forward_transform(residual)]
-                    block_groups.append(coefficients)
-                    values = reconstruct(component, prediction, inverse_transform(coefficients, qp))
+                    residuals.append([[original[component][row][column] - prediction[row][column]
+                                       for column in range(8)] for row in range(2)])
+                trial = self.trial(residuals, fullness, offset)
+                if self.guard:
+                    while trial.low and offset > -2:
+                        offset -= 1
+                        trial = self.trial(residuals, fullness, offset)
+                    while trial.high and offset < 1:
+                        offset += 1
+                        trial = self.trial(residuals, fullness, offset)
+
+                # reconstruct through the decoder functions
+                for component in range(3):
+                    prediction = predict(mode, component, *edges[component])
+                    values = reconstruct(component, prediction,
+                                         inverse_transform(trial.coefficients[component], trial.qp))
                     for row in range(2):
                         for column in range(8):
                             line = lines[2 * block_row + row]
@@ -157,20 +199,12 @@ class Encoder:
                             line[8 * block_column + column][component] = values[row][column]
 
                 # coefficient groups
-                lengths = [[0] * 4 for _ in range(3)]
                 for step in range(4):
-                    band, first = divmod(step, 2)
                     for component in range(3):
-                        lengths[component][step] = write_group(
-                            groups[component], block_groups[component][band][4 * first:4 * first + 4])
-
-                # padding against rate buffer underflow
-                bits = 6 + sum(map(sum, lengths))
-                code = 0
-                if self.padding:
-                    for code in range(4):
-                        if fullness + bits + PADDING_BITS[code] - registers["BLOCK_BITS"] >= 0:
-                            break
+                        write_group(groups[component], group_values(trial.coefficients[component], step))
+                lengths = trial.lengths
+                bits = trial.bits
+                code = trial.code
                 field_length = 6 + PADDING_BITS[code]
                 fields.put(mode, 2)
                 fields.put(offset, 2)
@@ -247,6 +281,9 @@ def full_configuration(registers):
 
 
 def configuration(changes, base=None):
+    """Register values as the receiver would hold them after writing changes over base."""
     registers = dict(base or reset_registers())
-    registers.update(changes)
+    for name, value in changes.items():
+        registers[name] = register_value(ADDRESS_OF[name], value)[1]
+    registers["RC_INIT"] = min(registers["RC_INIT"], registers["RC_SIZE"])
     return registers

@@ -106,7 +106,7 @@ def update_fullness(fullness, bits, registers):
 
 
 def initial_fullness(registers):
-    return min(registers["RC_INIT"], registers["RC_SIZE"])
+    return registers["RC_INIT"]
 
 
 # TRANSFORM
@@ -267,6 +267,8 @@ class Receiver:
                         pending.registers[name] = value
                     else:
                         self.stream_errors.append((index + 1 + offset, "register 0x%02x" % address))
+                pending.registers["RC_INIT"] = min(pending.registers["RC_INIT"],
+                                                   pending.registers["RC_SIZE"])
                 newest = pending.registers
 
             else:
