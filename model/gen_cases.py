@@ -85,6 +85,7 @@ class Case:
         self.registers = reset_registers()
         self.encoded = []
         self.departures = []
+        self.held = []
 
     def configure(self, changes, extra_writes=(), full=False):
         """One configuration packet with the changes, in address order, then extra raw writes."""
@@ -96,12 +97,13 @@ class Case:
         self.stream.configure(writes + list(extra_writes))
 
     def send_picture(self, rgb, seed, encoder_changes=None, offsets="zero", packet_words=None,
-                     drop_last_word=False):
+                     drop_last_word=False, hold=False):
         """Encode rgb and append its data packets.
 
         encoder_changes makes the encoder use settings other than the decoder's, so the decoded
         picture departs from the encoder's reconstruction on purpose. drop_last_word leaves out
         the picture's last word, which must be zero, for the receiver's alignment word to replace.
+        hold keeps the words back for send_held, so that one packet can carry several pictures.
         """
         registers = configuration(encoder_changes or {}, self.registers)
         encoded = Encoder(registers, seed=seed, offsets=offsets).encode(rgb)
@@ -110,10 +112,16 @@ class Case:
             if words[-1] != 0:
                 raise ValueError("last word of the picture is not zero")
             words.pop()
-        self.stream.data(words, packet_words)
+        self.held += words
+        if not hold:
+            self.send_held(packet_words)
         self.encoded.append(encoded)
         self.departures.append(registers != self.registers)
         return encoded
+
+    def send_held(self, packet_words=None):
+        self.stream.data(self.held, packet_words)
+        self.held = []
 
     def build(self, folder, expected_flags):
         decoder = Decoder()
@@ -169,11 +177,12 @@ def case_workload(folder):
     case.configure(dict(SMALL_BLANKING, PIC_WIDTH=256, PIC_HEIGHT=2, BLOCK_BITS=128), full=True)
     for index in range(3):
         content = picture(256, 2, 100 + index, ["ramp", "diagonal", "flat", "edges"])
-        case.send_picture(content, seed=10 + index, packet_words=512)
+        case.send_picture(content, seed=10 + index, hold=True)
+    case.send_held()
 
     case.configure({"PIC_WIDTH": 1920, "PIC_HEIGHT": 8})
     for index in range(3):
-        case.send_picture(picture(1920, 8, 200 + index), seed=20 + index, packet_words=1024)
+        case.send_picture(picture(1920, 8, 200 + index), seed=20 + index)
     return case.build(folder, [0x10, 0x00, 0x00, 0x10, 0x00, 0x00])
 
 
@@ -220,8 +229,8 @@ def case_small(folder):
     case.configure({"H_FRONT": 2, "H_SYNC": 1, "H_BACK": 3, "V_FRONT": 1, "V_SYNC": 2, "V_BACK": 1,
                     "SYNC_POL": 0b00})
     for index in range(5, 9):
-        case.send_picture(picture(8, 2, 400 + index), seed=40 + index, offsets="random",
-                          packet_words=[3, 5, 64])
+        case.send_picture(picture(8, 2, 400 + index), seed=40 + index, offsets="random", hold=True)
+    case.send_held(packet_words=[3, 5, 64, 17])
     return case.build(folder, [0x10, 0, 0, 0, 0, 0x10, 0, 0, 0])
 
 
@@ -273,7 +282,7 @@ def case_reset(folder):
         changes = dict(SMALL_BLANKING, PIC_WIDTH=256, PIC_HEIGHT=4, BLOCK_BITS=(128, 160, 192)[index % 3])
         changes["H_BACK"] = 8 + index
         case.configure(changes, full=True)
-        case.send_picture(picture(256, 4, 600 + index), seed=60 + index, packet_words=200)
+        case.send_picture(picture(256, 4, 600 + index), seed=60 + index)
     result = case.build(folder, [0x10] * 6)
     write_hex(os.path.join(folder, "restart.hex"), restarts)
     return result
