@@ -17,19 +17,11 @@ SMALL_BLANKING = {"H_FRONT": 4, "H_SYNC": 8, "H_BACK": 8, "V_FRONT": 1, "V_SYNC"
 
 # PICTURE CONTENT
 
-def solid(color):
-    return lambda x, y: color
-
-
-def ramp(start, step_x, step_y=(0, 0, 0)):
-    return lambda x, y: tuple(start[c] + step_x[c] * x + step_y[c] * y for c in range(3))
-
-
 def picture(width, height, seed, region_kinds=None):
     """Regions of ramps, vertical stripes, edges, texture and diagonals across the width."""
     generator = random.Random(seed)
     kinds = region_kinds or ["ramp", "stripes", "edges", "texture", "diagonal", "flat"]
-    columns = []
+    regions = []
     x = 0
     while x < width:
         span = min(width - x, generator.choice([24, 40, 56, 72, 96, 120]))
@@ -61,13 +53,13 @@ def picture(width, height, seed, region_kinds=None):
             shade = lambda u, y, b=base, s=steps: [b[c] + s[c] * (u + 3 * y) for c in range(3)]
         else:
             shade = lambda u, y, b=base: b
-        columns.append((x, span, shade, noise))
+        regions.append((span, shade, noise))
         x += span
 
     rows = []
     for y in range(height):
         line = []
-        for start, span, shade, noise in columns:
+        for span, shade, noise in regions:
             for u in range(span):
                 color = shade(u, y)
                 line.append(tuple(clamp(int(round(color[c])) + generator.randint(-noise, noise), 0, 1023)
@@ -189,20 +181,21 @@ def case_workload(folder):
 def case_config_change(folder):
     case = Case("config_change")
 
-    # more than 1,024 words, so the bit buffer is full when the next packets arrive
-    case.configure(dict(SMALL_BLANKING, PIC_WIDTH=256, PIC_HEIGHT=8, BLOCK_BITS=352,
+    # more than 1,024 words at fewer words a block than the decoder takes cycles, so the bit
+    # buffer is full when the next packets arrive
+    case.configure(dict(SMALL_BLANKING, PIC_WIDTH=256, PIC_HEIGHT=24, BLOCK_BITS=96,
                         RC_INIT=2048, RC_SIZE=8192), full=True)
-    case.send_picture(picture(256, 8, 300, BUSY), seed=30, offsets="random", packet_words=700)
+    case.send_picture(picture(256, 24, 300, BUSY), seed=30, offsets="random", packet_words=700)
 
     # size, then rate control, in two packets with no data between them
     case.configure({"PIC_WIDTH": 204, "PIC_HEIGHT": 10})
-    case.configure(dict({"BLOCK_BITS": 256, "PRED_ENABLE": 0b101, "RC_INIT": 3000,
+    case.configure(dict({"BLOCK_BITS": 160, "PRED_ENABLE": 0b101, "RC_INIT": 3000,
                          "RC_SIZE": 12000},
                         **{"RC_THRESH%d" % k: 1000 + 1200 * k for k in range(7)},
                         **{"RC_QP%d" % k: min(7, k // 2 + 1) for k in range(8)}))
     case.send_picture(picture(204, 10, 301), seed=31, offsets="random", packet_words=333)
 
-    case.configure(dict({"PIC_WIDTH": 40, "PIC_HEIGHT": 4, "BLOCK_BITS": 96, "PRED_ENABLE": 0b010,
+    case.configure(dict({"PIC_WIDTH": 40, "PIC_HEIGHT": 4, "BLOCK_BITS": 64, "PRED_ENABLE": 0b010,
                          "H_FRONT": 6, "H_SYNC": 3, "H_BACK": 5, "V_FRONT": 2, "V_SYNC": 1,
                          "V_BACK": 2, "SYNC_POL": 0b01},
                         **{"RC_QP%d" % k: 7 - k for k in range(8)}))

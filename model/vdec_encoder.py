@@ -72,6 +72,10 @@ class EncodedPicture:
     pass
 
 
+class BlockTrial:
+    pass
+
+
 class Encoder:
     """Turns an RGB picture into its compressed words under one configuration.
 
@@ -92,7 +96,7 @@ class Encoder:
     def trial(self, residuals, fullness, offset):
         """Coefficients, group lengths and padding of a block at one QP offset."""
         registers = self.registers
-        trial = EncodedPicture()
+        trial = BlockTrial()
         trial.qp = block_qp(fullness, offset, registers)
         trial.coefficients = [[[quantize(value, trial.qp) for value in band]
                                for band in forward_transform(residual)] for residual in residuals]
