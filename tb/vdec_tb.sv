@@ -1,0 +1,1051 @@
+`timescale 1ns/1ps
+
+module vdec_tb;
+
+  // SIZES
+  localparam int STREAM_WORDS = 1 << 18;
+  localparam int PICTURE_PIXELS = 1 << 19;
+  localparam int PICTURES = 512;
+  localparam int META_WORDS = 2 + 12 * PICTURES;
+  localparam int ENTRIES = 4096;
+  localparam real PIXEL_PERIOD = 22.676;
+  localparam real RESET_NS = 200.0;
+
+  localparam int KIND_HEADER = 0;
+  localparam int KIND_CONFIG = 1;
+  localparam int KIND_DATA = 2;
+  localparam int KIND_UNKNOWN = 3;
+
+  localparam int FRAME_BLANK = 0;
+  localparam int FRAME_SHOW = 1;
+  localparam int FRAME_CUT = 2;
+  localparam int FRAME_FAILED = 3;
+
+  localparam int EDGE_DE = 0;
+  localparam int EDGE_HSYNC = 1;
+  localparam int EDGE_VSYNC = 2;
+
+  // PORTS
+  logic        clk_core = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic [31:0] in_data = '0;
+  logic        in_valid = 1'b0;
+  logic        in_ready;
+  logic [31:0] st_data;
+  logic        st_valid;
+  logic        st_ready = 1'b1;
+  logic [7:0]  scan_out;
+  logic        clk_pix = 1'b0;
+  logic        rst_pix_n = 1'b1;
+  logic [59:0] pix_data;
+  logic        pix_de;
+  logic        pix_hsync;
+  logic        pix_vsync;
+
+  vdec dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .in_data    (in_data),
+    .in_valid   (in_valid),
+    .in_ready   (in_ready),
+    .st_data    (st_data),
+    .st_valid   (st_valid),
+    .st_ready   (st_ready),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (8'h00),
+    .scan_out   (scan_out),
+    .clk_pix    (clk_pix),
+    .rst_pix_n  (rst_pix_n),
+    .pix_data   (pix_data),
+    .pix_de     (pix_de),
+    .pix_hsync  (pix_hsync),
+    .pix_vsync  (pix_vsync)
+  );
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  string case_name = "workload";
+  int    seed = 0;
+  real   core_period = 13.333;
+  real   pixel_phase = 3.1;
+  bit    underflow_allowed = 1'b0;
+  bit    underflow_required = 1'b0;
+  bit    lost_words_required = 1'b0;
+  bit    measure_throughput = 1'b0;
+
+  // FAILURES
+  int failures = 0;
+
+  function automatic void fail(input string message);
+    failures++;
+    $display("BENCH FAIL at %0d ns: %s", $time, message);
+    if (failures >= 12) begin
+      $display("BENCH FAIL: stopped after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  // RANDOM NUMBERS
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  // CASE FILES
+  logic [32:0] stream_mem [STREAM_WORDS];
+  logic [32:0] picture_mem [PICTURE_PIXELS];
+  logic [31:0] meta_mem [META_WORDS];
+  byte         word_kind [STREAM_WORDS];
+
+  int stream_length = 0;
+  int picture_count = 0;
+  int stream_errors = 0;
+  int pixel_total = 0;
+
+  int pic_width [PICTURES];
+  int pic_height [PICTURES];
+  int pic_detail [PICTURES];
+  int pic_h_front [PICTURES];
+  int pic_h_sync [PICTURES];
+  int pic_h_back [PICTURES];
+  int pic_v_front [PICTURES];
+  int pic_v_sync [PICTURES];
+  int pic_v_back [PICTURES];
+  int pic_sync_pol [PICTURES];
+  int pic_first_word [PICTURES];
+  int pic_words [PICTURES];
+  int pic_offset [PICTURES];
+  int pic_packet_end [PICTURES];
+  logic [31:0] restart_mem [PICTURES];
+  bit restart_points = 1'b0;
+
+  int config_write_index [$];
+
+  function automatic bit known_register(input int address);
+    return (address <= 8'h05) || (address >= 8'h08 && address <= 8'h0e) ||
+           (address >= 8'h10 && address <= 8'h17) || (address >= 8'h20 && address <= 8'h26);
+  endfunction
+
+  function automatic real frame_ns(input int m);
+    int line_clocks;
+    int lines;
+    line_clocks = pic_width[m] / 2 + pic_h_front[m] + pic_h_sync[m] + pic_h_back[m];
+    lines = pic_height[m] + pic_v_front[m] + pic_v_sync[m] + pic_v_back[m];
+    return real'(line_clocks) * real'(lines) * PIXEL_PERIOD;
+  endfunction
+
+  function automatic int picture_pairs(input int m);
+    return pic_width[m] * pic_height[m] / 2;
+  endfunction
+
+  function automatic logic [59:0] picture_pair(input int m, input int pair);
+    int base;
+    base = pic_offset[m] + 2 * pair;
+    return {picture_mem[base + 1][29:0], picture_mem[base][29:0]};
+  endfunction
+
+  task automatic load_case();
+    string folder;
+    int index;
+    int length;
+    int kind;
+    int next_picture;
+
+    folder = {"tests/cases/", case_name, "/"};
+    for (int i = 0; i < STREAM_WORDS; i++) stream_mem[i] = {1'b1, 32'h0};
+    for (int i = 0; i < PICTURE_PIXELS; i++) picture_mem[i] = {1'b1, 32'h0};
+    for (int i = 0; i < META_WORDS; i++) meta_mem[i] = 32'hffff_ffff;
+    $readmemh({folder, "stream.hex"}, stream_mem);
+    $readmemh({folder, "pictures.hex"}, picture_mem);
+    $readmemh({folder, "meta.hex"}, meta_mem);
+
+    while (stream_length < STREAM_WORDS && !stream_mem[stream_length][32]) stream_length++;
+    while (pixel_total < PICTURE_PIXELS && !picture_mem[pixel_total][32]) pixel_total++;
+    picture_count = int'(meta_mem[0]);
+    stream_errors = int'(meta_mem[1]);
+    if (stream_length == 0 || picture_count <= 0 || picture_count > PICTURES) begin
+      fail($sformatf("case %s: %0d stream words and %0d pictures can't be run", case_name, stream_length, picture_count));
+      $finish;
+    end
+
+    // PICTURE TABLE
+    index = 0;
+    for (int m = 0; m < picture_count; m++) begin
+      pic_width[m] = int'(meta_mem[2 + 12 * m]);
+      pic_height[m] = int'(meta_mem[3 + 12 * m]);
+      pic_detail[m] = int'(meta_mem[4 + 12 * m]);
+      pic_h_front[m] = int'(meta_mem[5 + 12 * m]);
+      pic_h_sync[m] = int'(meta_mem[6 + 12 * m]);
+      pic_h_back[m] = int'(meta_mem[7 + 12 * m]);
+      pic_v_front[m] = int'(meta_mem[8 + 12 * m]);
+      pic_v_sync[m] = int'(meta_mem[9 + 12 * m]);
+      pic_v_back[m] = int'(meta_mem[10 + 12 * m]);
+      pic_sync_pol[m] = int'(meta_mem[11 + 12 * m]);
+      pic_first_word[m] = int'(meta_mem[12 + 12 * m]);
+      pic_words[m] = int'(meta_mem[13 + 12 * m]);
+      pic_offset[m] = index;
+      pic_packet_end[m] = -1;
+      index += pic_width[m] * pic_height[m];
+    end
+    // RESTART POINTS
+    // The reset case lists the configuration header in front of each picture, where the link
+    // restarts after a core reset. Other cases restart from a replayed configuration packet.
+    if (case_name == "reset") begin
+      for (int m = 0; m < PICTURES; m++) restart_mem[m] = 32'hffff_ffff;
+      $readmemh({folder, "restart.hex"}, restart_mem);
+      restart_points = 1'b1;
+      for (int m = 0; m < picture_count; m++) begin
+        if (restart_mem[m] >= pic_first_word[m] || restart_mem[m][31:24] != 8'h00 ||
+            stream_mem[restart_mem[m]][31:24] != 8'h01)
+          fail($sformatf("case %s: restart point of picture %0d is not a configuration header before it", case_name, m));
+      end
+    end
+
+    if (index != pixel_total)
+      fail($sformatf("case %s: pictures.hex holds %0d pixels, meta.hex describes %0d", case_name, pixel_total, index));
+
+    // PACKET MAP
+    index = 0;
+    next_picture = 0;
+    config_write_index.delete();
+    while (index < stream_length) begin
+      word_kind[index] = KIND_HEADER;
+      kind = int'(stream_mem[index][31:24]);
+      length = int'(stream_mem[index][15:0]);
+      if (index + length > stream_length - 1)
+        fail($sformatf("case %s: packet at word %0d runs past the end of the stream", case_name, index));
+      for (int i = index + 1; i <= index + length && i < stream_length; i++) begin
+        word_kind[i] = (kind == 1) ? KIND_CONFIG : (kind == 2) ? KIND_DATA : KIND_UNKNOWN;
+        if (kind == 1 && known_register(int'(stream_mem[i][31:24]))) config_write_index.push_back(i);
+        while (kind == 2 && next_picture < picture_count && pic_first_word[next_picture] == i) begin
+          pic_packet_end[next_picture] = index + length + 1;
+          next_picture++;
+        end
+      end
+      index += length + 1;
+    end
+    for (int m = 0; m < picture_count; m++) begin
+      if (pic_packet_end[m] < 0)
+        fail($sformatf("case %s: picture %0d does not start in a data packet", case_name, m));
+      if (pic_width[m] < 8 || pic_width[m] % 2 != 0 || pic_height[m] < 2 || pic_height[m] % 2 != 0)
+        fail($sformatf("case %s: picture %0d is %0dx%0d", case_name, m, pic_width[m], pic_height[m]));
+    end
+  endtask
+
+  // SEQUENCE OF PICTURES SENT
+  // An entry is appended when the first compressed word of a picture is taken.
+  int entry_meta [ENTRIES];
+  bit entry_new_config [ENTRIES];
+  bit entry_complete [ENTRIES];
+  longint entry_done_cycle [ENTRIES];
+  int entry_count = 0;
+
+  function automatic int link_in_flight();
+    if (entry_count > 0 && !entry_complete[entry_count - 1]) return entry_count - 1;
+    return entry_count;
+  endfunction
+
+  // LINK DRIVER
+  logic [31:0] prefix_words [$];
+  int          prefix_kinds [$];
+  int  cursor = 0;
+  int  link_next_picture = 0;
+  bit  link_replayed = 1'b0;
+  bit  link_enabled = 1'b0;
+  bit  link_presented = 1'b0;
+  bit  link_from_prefix = 1'b0;
+  int  link_kind = KIND_HEADER;
+  int  link_idle = 0;
+  int  link_gap_percent = 0;
+  int  link_gap_longest = 1;
+  int  link_passes = 1;
+  int  link_pass = 1;
+  int  link_pause_word = -1;
+  bit  link_pause_hold = 1'b0;
+  longint words_taken = 0;
+  longint core_cycle = 0;
+  bit  release_watch = 1'b0;
+  int  release_cycles = 0;
+  int  open_picture = -1;
+
+  // RESTART OF THE LINK
+  // A replayed packet holds every known register write that precedes the picture, so the
+  // picture decodes from the reset values exactly as it did in the stream.
+  function automatic void push_replay(input int m);
+    int writes;
+    if (restart_points) begin
+      cursor = int'(restart_mem[m]);
+      link_next_picture = m;
+      link_replayed = 1'b1;
+      open_picture = -1;
+      return;
+    end
+    writes = 0;
+    foreach (config_write_index[i]) if (config_write_index[i] < pic_first_word[m]) writes++;
+    prefix_words.push_back({8'h01, 8'h00, 16'(writes)});
+    prefix_kinds.push_back(KIND_HEADER);
+    foreach (config_write_index[i]) begin
+      if (config_write_index[i] < pic_first_word[m]) begin
+        prefix_words.push_back(stream_mem[config_write_index[i]][31:0]);
+        prefix_kinds.push_back(KIND_CONFIG);
+      end
+    end
+    prefix_words.push_back({8'h02, 8'h00, 16'(pic_packet_end[m] - pic_first_word[m])});
+    prefix_kinds.push_back(KIND_HEADER);
+    cursor = pic_first_word[m];
+    link_next_picture = m;
+    link_replayed = 1'b1;
+    open_picture = -1;
+  endfunction
+
+  function automatic bit link_has_word();
+    if (prefix_words.size() > 0) return 1'b1;
+    return cursor < stream_length;
+  endfunction
+
+  function automatic void link_restart();
+    int m;
+    link_presented = 1'b0;
+    if (words_taken == 0 && prefix_words.size() == 0) return;
+    prefix_words.delete();
+    prefix_kinds.delete();
+    if (entry_count > 0 && !entry_complete[entry_count - 1]) m = entry_meta[entry_count - 1];
+    else m = link_next_picture;
+    if (m >= picture_count) begin
+      if (link_pass < link_passes) begin
+        link_pass++;
+        m = 0;
+      end else begin
+        cursor = stream_length;
+        open_picture = -1;
+        return;
+      end
+    end
+    push_replay(m);
+  endfunction
+
+  function automatic void take_word();
+    if (link_from_prefix) begin
+      void'(prefix_words.pop_front());
+      void'(prefix_kinds.pop_front());
+    end else begin
+      if (link_next_picture < picture_count && cursor == pic_first_word[link_next_picture]) begin
+        if (entry_count >= ENTRIES) begin
+          fail("too many pictures for the bench's tables");
+          $finish;
+        end
+        entry_meta[entry_count] = link_next_picture;
+        entry_new_config[entry_count] = link_replayed || pic_detail[link_next_picture][4];
+        entry_complete[entry_count] = 1'b0;
+        entry_done_cycle[entry_count] = -1;
+        open_picture = link_next_picture;
+        entry_count++;
+        link_next_picture++;
+        link_replayed = 1'b0;
+      end
+      if (open_picture >= 0 && cursor == pic_first_word[open_picture] + pic_words[open_picture] - 1) begin
+        entry_complete[entry_count - 1] = 1'b1;
+        open_picture = -1;
+      end
+      cursor++;
+      if (cursor >= stream_length && prefix_words.size() == 0 && link_pass < link_passes) begin
+        link_pass++;
+        push_replay(0);
+      end
+    end
+    words_taken++;
+    link_presented = 1'b0;
+    if (link_gap_percent > 0 && random_below(100) < link_gap_percent) link_idle = 1 + random_below(link_gap_longest);
+  endfunction
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (!rst_core_n) begin
+      if (in_ready) fail("in_ready is high while rst_core_n is low");
+    end else if (link_enabled) begin
+      if (release_watch) release_cycles++;
+      if (in_valid && !in_ready && !release_watch && (link_kind == KIND_CONFIG || link_kind == KIND_UNKNOWN))
+        fail($sformatf("%s payload word %0d was refused", link_kind == KIND_CONFIG ? "configuration" : "unknown packet",
+                       link_from_prefix ? -1 : cursor));
+      if (in_valid && in_ready) begin
+        release_watch = 1'b0;
+        take_word();
+      end else if (release_watch && release_cycles >= 5) begin
+        fail("the first word after core reset was not taken within four cycles of release");
+        release_watch = 1'b0;
+      end
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (!link_presented) begin
+      in_valid <= 1'b0;
+      if (!link_enabled || !link_has_word()) begin
+      end else if (link_idle > 0) begin
+        link_idle--;
+      end else if (prefix_words.size() > 0) begin
+        in_valid <= 1'b1;
+        in_data <= prefix_words[0];
+        link_kind = prefix_kinds[0];
+        link_from_prefix = 1'b1;
+        link_presented = 1'b1;
+      end else if (!(link_pause_hold && cursor == link_pause_word)) begin
+        in_valid <= 1'b1;
+        in_data <= stream_mem[cursor][31:0];
+        link_kind = word_kind[cursor];
+        link_from_prefix = 1'b0;
+        link_presented = 1'b1;
+      end
+    end
+  end
+
+  // STATUS MONITOR
+  int     st_ready_percent = 100;
+  bit     st_hold_low = 1'b0;
+  bit     status_enabled = 1'b0;
+  bit     status_held = 1'b0;
+  logic [31:0] status_held_data = '0;
+  int     status_base = 0;
+  int     status_pictures = 0;
+  int     status_next_number = 0;
+  int     status_next_underflow = 1;
+  int     status_last_entry = -1;
+  int     status_words = 0;
+  int     underflow_words = 0;
+  int     lost_words = 0;
+  int     stream_error_pictures = 0;
+
+  task automatic status_word(input logic [31:0] word);
+    int code;
+    int count;
+    int gap;
+    int entry;
+    int m;
+    int expected;
+    bit lost;
+
+    code = int'(word[31:28]);
+    count = int'(word[27:16]);
+    lost = word[15];
+    status_words++;
+    if (lost) lost_words++;
+
+    if (code == 1) begin
+      gap = (count - status_next_number) & 12'hfff;
+      if (gap >= 2048) fail($sformatf("PICTURE_DONE number %0d came after %0d", count, status_next_number - 1));
+      else if (gap != 0 && !lost) fail($sformatf("PICTURE_DONE number %0d, expected %0d, and bit 15 is clear", count, status_next_number));
+      else if (gap == 0 && lost && !underflow_allowed) fail("bit 15 is set although no word was lost");
+      status_pictures += gap + 1;
+      status_next_number = (count + 1) & 12'hfff;
+      entry = status_base + status_pictures - 1;
+      if (entry >= entry_count) begin
+        fail($sformatf("PICTURE_DONE number %0d for a picture that has not been sent", count));
+        return;
+      end
+      m = entry_meta[entry];
+      expected = (pic_detail[m] & 'h07) | (entry_new_config[entry] ? 'h10 : 'h00);
+      if ((int'(word[15:0]) & 'h17) != expected)
+        fail($sformatf("PICTURE_DONE %0d (picture %0d) has detail %04h, expected bits 4, 2:0 = %02h", count, m, word[15:0], expected));
+      if (word[14:5] != '0) fail($sformatf("PICTURE_DONE %0d has detail %04h with reserved bits set", count, word[15:0]));
+      if (word[3]) begin
+        stream_error_pictures++;
+        if (stream_errors == 0) fail($sformatf("PICTURE_DONE %0d reports a stream error in a case without one", count));
+      end
+      entry_done_cycle[entry] = core_cycle;
+      status_last_entry = entry;
+    end else if (code == 2) begin
+      underflow_words++;
+      if (!underflow_allowed) fail($sformatf("DISPLAY_UNDERFLOW word %08h in a run that must not underflow", word));
+      gap = (count - status_next_underflow) & 12'hfff;
+      if (gap >= 2048 || (gap != 0 && !lost))
+        fail($sformatf("DISPLAY_UNDERFLOW number %0d, expected %0d", count, status_next_underflow));
+      if (word[14:0] != '0) fail($sformatf("DISPLAY_UNDERFLOW word %08h has detail bits set", word));
+      status_next_underflow = (count + 1) & 12'hfff;
+    end else begin
+      fail($sformatf("status word %08h has code %0d", word, code));
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      if (st_valid) fail("st_valid is high while rst_core_n is low");
+      status_held = 1'b0;
+    end else if (status_enabled) begin
+      if (status_held && (!st_valid || st_data != status_held_data))
+        fail($sformatf("status word %08h changed to %08h (valid %0d) while st_ready was low", status_held_data, st_data, st_valid));
+      status_held = st_valid && !st_ready;
+      status_held_data = st_data;
+      if (st_valid && st_ready) status_word(st_data);
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (st_hold_low) st_ready <= 1'b0;
+    else if (st_ready_percent >= 100) st_ready <= 1'b1;
+    else st_ready <= random_below(100) < st_ready_percent;
+  end
+
+  // DISPLAY MONITOR
+  bit     display_armed = 1'b0;
+  bit     display_restart = 1'b1;
+  bit     in_frame = 1'b0;
+  longint pixel_clock = 0;
+  longint frame_start = 0;
+  int     frame_kind = FRAME_BLANK;
+  int     frame_entry = -1;
+  int     frame_pairs = 0;
+  bit     frame_core_reset = 1'b0;
+  bit     frame_hsync_first = 1'b0;
+  bit     frame_vsync_first = 1'b0;
+  int     frame_edges [$];
+  int     cut_bound = 0;
+  bit     last_de = 1'b0;
+  bit     last_hsync = 1'b0;
+  bit     last_vsync = 1'b0;
+  int     hsync_toggles = 0;
+  bit     reset_outputs_bad = 1'b0;
+  int     display_next = 0;
+  bit     display_skip = 1'b0;
+  int     display_bound = 0;
+  int     shown_pictures = 0;
+  int     blank_frames = 0;
+  int     cut_frames = 0;
+  int     picture_frames = 0;
+
+  function automatic void check_frame_timing(input int m, input longint length);
+    int width;
+    int height;
+    int line_clocks;
+    int lines;
+    int sync_pol;
+    int expected [$];
+    int base;
+    int position;
+
+    width = pic_width[m] / 2;
+    height = pic_height[m];
+    line_clocks = width + pic_h_front[m] + pic_h_sync[m] + pic_h_back[m];
+    lines = height + pic_v_front[m] + pic_v_sync[m] + pic_v_back[m];
+    sync_pol = pic_sync_pol[m];
+
+    if (length != longint'(line_clocks) * lines)
+      fail($sformatf("frame of picture %0d lasts %0d pixel clocks, expected %0d lines of %0d", m, length, lines, line_clocks));
+    if (frame_hsync_first != !sync_pol[0] || frame_vsync_first != !sync_pol[1])
+      fail($sformatf("frame of picture %0d starts with hsync %0d vsync %0d, polarity %0d", m, frame_hsync_first, frame_vsync_first, sync_pol));
+
+    // EXPECTED EDGES
+    for (int line = 0; line < lines; line++) begin
+      base = line * line_clocks;
+      if (line == height + pic_v_front[m]) expected.push_back(base * 8 + EDGE_VSYNC * 2 + sync_pol[1]);
+      if (line == height + pic_v_front[m] + pic_v_sync[m]) expected.push_back(base * 8 + EDGE_VSYNC * 2 + !sync_pol[1]);
+      if (line > 0 && line < height) expected.push_back(base * 8 + EDGE_DE * 2 + 1);
+      if (line < height) expected.push_back((base + width) * 8 + EDGE_DE * 2);
+      position = base + width + pic_h_front[m];
+      expected.push_back(position * 8 + EDGE_HSYNC * 2 + sync_pol[0]);
+      position += pic_h_sync[m];
+      expected.push_back(position * 8 + EDGE_HSYNC * 2 + !sync_pol[0]);
+    end
+
+    for (int i = 0; i < expected.size() || i < frame_edges.size(); i++) begin
+      if (i >= expected.size() || i >= frame_edges.size() || expected[i] != frame_edges[i]) begin
+        fail($sformatf("frame of picture %0d: %s", m,
+             i >= frame_edges.size() ? $sformatf("missing %s going %0d at clock %0d", edge_name(expected[i]), expected[i] % 2, expected[i] / 8) :
+             i >= expected.size() ? $sformatf("extra %s going %0d at clock %0d", edge_name(frame_edges[i]), frame_edges[i] % 2, frame_edges[i] / 8) :
+             $sformatf("%s going %0d at clock %0d, expected %s going %0d at clock %0d",
+                       edge_name(frame_edges[i]), frame_edges[i] % 2, frame_edges[i] / 8,
+                       edge_name(expected[i]), expected[i] % 2, expected[i] / 8)));
+        break;
+      end
+    end
+  endfunction
+
+  function automatic string edge_name(input int code);
+    case ((code / 2) % 4)
+      EDGE_DE: return "pix_de";
+      EDGE_HSYNC: return "pix_hsync";
+      default: return "pix_vsync";
+    endcase
+  endfunction
+
+  function automatic void close_frame(input longint length);
+    int m;
+    case (frame_kind)
+      FRAME_BLANK: blank_frames++;
+      FRAME_SHOW: begin
+        m = entry_meta[frame_entry];
+        picture_frames++;
+        if (frame_pairs != picture_pairs(m)) begin
+          fail($sformatf("frame of picture %0d ended after %0d of %0d pixel pairs", m, frame_pairs, picture_pairs(m)));
+        end else begin
+          shown_pictures++;
+        end
+        check_frame_timing(m, length);
+        if (frame_entry + 1 > display_next) display_next = frame_entry + 1;
+        display_skip = 1'b0;
+      end
+      FRAME_CUT: begin
+        m = entry_meta[frame_entry];
+        picture_frames++;
+        cut_frames++;
+        check_frame_timing(m, length);
+        if (frame_entry + 1 > display_next) display_next = frame_entry + 1;
+        display_skip = !frame_core_reset;
+        display_bound = cut_bound;
+      end
+      default: begin
+        if (frame_entry + 1 > display_next) display_next = frame_entry + 1;
+      end
+    endcase
+    in_frame = 1'b0;
+  endfunction
+
+  function automatic void abort_frame();
+    if (in_frame && frame_kind != FRAME_BLANK && frame_entry + 1 > display_next) display_next = frame_entry + 1;
+    in_frame = 1'b0;
+    if (rst_core_n) begin
+      display_skip = 1'b1;
+      display_bound = link_in_flight() + 1;
+    end
+  endfunction
+
+  function automatic void identify(input logic [59:0] pair);
+    int low;
+    int high;
+    int m;
+    bit zero;
+    low = display_next;
+    high = display_skip ? display_bound : display_next;
+    if (high > entry_count - 1) high = entry_count - 1;
+    for (int entry = low; entry <= high; entry++) begin
+      m = entry_meta[entry];
+      if (frame_pairs < picture_pairs(m) && picture_pair(m, frame_pairs) == pair) begin
+        zero = 1'b1;
+        for (int i = 0; i < frame_pairs; i++) if (picture_pair(m, i) != '0) zero = 1'b0;
+        if (zero) begin
+          frame_kind = FRAME_SHOW;
+          frame_entry = entry;
+          return;
+        end
+      end
+    end
+    frame_kind = FRAME_FAILED;
+    fail($sformatf("frame shows %015h at pixel pair %0d, which is not the start of picture %0d%s", pair, frame_pairs,
+         display_next < entry_count ? entry_meta[display_next] : -1,
+         display_skip ? $sformatf(" or of a later one up to sequence entry %0d", display_bound) : " (the next in decode order)"));
+  endfunction
+
+  function automatic void check_pair(input logic [59:0] pair);
+    int m;
+    logic [59:0] expected;
+    case (frame_kind)
+      FRAME_BLANK: if (pair != '0) identify(pair);
+      FRAME_SHOW: begin
+        m = entry_meta[frame_entry];
+        if (frame_pairs >= picture_pairs(m)) begin
+          fail($sformatf("frame of picture %0d has more than %0d active clocks", m, picture_pairs(m)));
+          frame_kind = FRAME_FAILED;
+        end else begin
+          expected = picture_pair(m, frame_pairs);
+          if (pair == expected) begin
+          end else if (pair == '0) begin
+            frame_kind = FRAME_CUT;
+            cut_bound = link_in_flight() + 1;
+            if (!underflow_allowed && !frame_core_reset)
+              fail($sformatf("picture %0d is cut at line %0d, pixel %0d (display underflow)", m,
+                             frame_pairs / (pic_width[m] / 2), 2 * (frame_pairs % (pic_width[m] / 2))));
+          end else begin
+            fail($sformatf("picture %0d line %0d pixels %0d and %0d: %015h, expected %015h", m,
+                           frame_pairs / (pic_width[m] / 2), 2 * (frame_pairs % (pic_width[m] / 2)),
+                           2 * (frame_pairs % (pic_width[m] / 2)) + 1, pair, expected));
+            frame_kind = FRAME_FAILED;
+          end
+        end
+      end
+      FRAME_CUT: begin
+        if (pair != '0) begin
+          fail($sformatf("picture %0d: data %015h after the frame was cut", entry_meta[frame_entry], pair));
+          frame_kind = FRAME_FAILED;
+        end
+      end
+      default: begin
+      end
+    endcase
+    frame_pairs++;
+  endfunction
+
+  always @(negedge clk_pix) begin
+    pixel_clock++;
+    if (!rst_pix_n) begin
+      if ((pix_de || pix_hsync || pix_vsync || pix_data != '0) && !reset_outputs_bad) begin
+        fail("pixel outputs are not low while rst_pix_n is low");
+        reset_outputs_bad = 1'b1;
+      end
+      if (in_frame) abort_frame();
+      display_restart = 1'b1;
+      last_de = 1'b0;
+      last_hsync = 1'b0;
+      last_vsync = 1'b0;
+      hsync_toggles = 0;
+    end else if (display_armed) begin
+      reset_outputs_bad = 1'b0;
+      if (!pix_de && pix_data != '0) fail($sformatf("pix_data is %015h while pix_de is low", pix_data));
+
+      // FRAME START
+      // A frame starts at a rising pix_de that follows blank lines, which
+      // show as more than one hsync pulse since the last active clock.
+      if (pix_de && !last_de && (display_restart || hsync_toggles > 3)) begin
+        if (in_frame) close_frame(pixel_clock - frame_start);
+        in_frame = 1'b1;
+        frame_start = pixel_clock;
+        frame_kind = FRAME_BLANK;
+        frame_entry = -1;
+        frame_pairs = 0;
+        frame_core_reset = !rst_core_n;
+        frame_hsync_first = pix_hsync;
+        frame_vsync_first = pix_vsync;
+        frame_edges.delete();
+        display_restart = 1'b0;
+      end else if (in_frame) begin
+        if (pix_de != last_de) frame_edges.push_back(int'(pixel_clock - frame_start) * 8 + EDGE_DE * 2 + pix_de);
+        if (pix_hsync != last_hsync) frame_edges.push_back(int'(pixel_clock - frame_start) * 8 + EDGE_HSYNC * 2 + pix_hsync);
+        if (pix_vsync != last_vsync) frame_edges.push_back(int'(pixel_clock - frame_start) * 8 + EDGE_VSYNC * 2 + pix_vsync);
+      end
+
+      // LINE GAPS
+      if (!pix_de && last_de) hsync_toggles = 0;
+      else if (pix_hsync != last_hsync) hsync_toggles++;
+
+      if (pix_de && in_frame) check_pair(pix_data);
+      last_de = pix_de;
+      last_hsync = pix_hsync;
+      last_vsync = pix_vsync;
+    end
+  end
+
+  // RESETS
+  int core_resets = 0;
+  int pixel_resets = 0;
+
+  function automatic void core_reset_begin();
+    link_restart();
+    link_idle = 0;
+    status_base = entry_count;
+    status_pictures = 0;
+    status_next_number = 0;
+    status_next_underflow = 1;
+    display_next = entry_count;
+    display_skip = 1'b0;
+    if (in_frame) frame_core_reset = 1'b1;
+    release_watch = 1'b0;
+    core_resets++;
+  endfunction
+
+  function automatic void core_reset_end();
+    link_enabled = 1'b1;
+    status_enabled = 1'b1;
+    release_watch = link_has_word();
+    release_cycles = 0;
+  endfunction
+
+  task automatic pulse_core_reset(input real length);
+    rst_core_n = 1'b0;
+    core_reset_begin();
+    #(length);
+    rst_core_n = 1'b1;
+    core_reset_end();
+  endtask
+
+  task automatic pulse_pixel_reset(input real length);
+    rst_pix_n = 1'b0;
+    pixel_resets++;
+    #(length);
+    rst_pix_n = 1'b1;
+    display_armed = 1'b1;
+  endtask
+
+  task automatic pulse_both_resets(input real length);
+    rst_core_n = 1'b0;
+    rst_pix_n = 1'b0;
+    core_reset_begin();
+    pixel_resets++;
+    #(length);
+    rst_core_n = 1'b1;
+    rst_pix_n = 1'b1;
+    core_reset_end();
+    display_armed = 1'b1;
+  endtask
+
+  // Resets are applied a little after a falling core clock edge, away from both edges of the
+  // link handshake.
+  task automatic mid_core_cycle();
+    @(negedge clk_core);
+    #(1.0);
+  endtask
+
+  // WAITS
+  task automatic wait_core_cycles(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_showing(input int min_pairs);
+    while (!(in_frame && frame_kind == FRAME_SHOW && frame_pairs >= min_pairs)) @(negedge clk_pix);
+  endtask
+
+  // Mid-traffic: line 1 of a picture after the first is on the display while the link is
+  // inside a picture of its own.
+  task automatic wait_mid_traffic();
+    while (!(in_frame && frame_kind == FRAME_SHOW && frame_entry >= 1 &&
+             frame_pairs >= pic_width[entry_meta[frame_entry]] / 2 &&
+             entry_count > 0 && !entry_complete[entry_count - 1])) @(negedge clk_pix);
+  endtask
+
+  task automatic wait_shown_after(input int count);
+    while (shown_pictures <= count) @(negedge clk_pix);
+  endtask
+
+  function automatic bit link_finished();
+    return prefix_words.size() == 0 && cursor >= stream_length && link_pass >= link_passes;
+  endfunction
+
+  function automatic bit run_finished();
+    return link_finished() && display_next >= entry_count && status_last_entry == entry_count - 1;
+  endfunction
+
+  // THROUGHPUT
+  task automatic report_throughput();
+    int chosen;
+    int m;
+    int blocks;
+    longint cycles;
+    real per_block;
+    chosen = -1;
+    for (int k = entry_count - 2; k >= 0; k--) begin
+      if (pic_width[entry_meta[k]] == 256 && pic_height[entry_meta[k]] == 2 &&
+          pic_width[entry_meta[k + 1]] == 256 && pic_height[entry_meta[k + 1]] == 2 &&
+          !entry_new_config[k + 1] && entry_done_cycle[k] >= 0 && entry_done_cycle[k + 1] >= 0 &&
+          (k >= 1 || chosen < 0))
+        chosen = k;
+    end
+    if (chosen < 0) begin
+      fail("no two 256x2 pictures in a row without a configuration packet between them to measure throughput");
+      return;
+    end
+    m = entry_meta[chosen + 1];
+    blocks = (pic_width[m] + 7) / 8 * pic_height[m] / 2;
+    cycles = entry_done_cycle[chosen + 1] - entry_done_cycle[chosen];
+    per_block = real'(cycles) / real'(blocks);
+    $display("throughput: pictures %0d and %0d done %0d core cycles apart, %0d blocks", entry_meta[chosen], m, cycles, blocks);
+    $display("FIGURE cycles_per_block %0.3f", per_block);
+    $display("FIGURE lanes %0d", vdec_pkg::LANES);
+  endtask
+
+  // RUNS
+  real  limit_ns = 0.0;
+  int   sweep_offset = 0;
+  int   pause_picture = -1;
+
+  task automatic choose_run();
+    case (test_name)
+      "workload": begin
+        case_name = "workload";
+        measure_throughput = 1'b1;
+      end
+      "config": case_name = "config_change";
+      "small": case_name = "small";
+      "errors": case_name = "errors";
+      "underflow": begin
+        case_name = "workload";
+        underflow_allowed = 1'b1;
+        underflow_required = 1'b1;
+      end
+      "reset_core", "reset_pix", "reset_both": begin
+        case_name = "reset";
+        link_passes = 2;
+        underflow_allowed = test_name != "reset_pix";
+      end
+      "reset_sweep": begin
+        case_name = "reset";
+        underflow_allowed = 1'b1;
+        link_passes = 1000;
+      end
+      "stalls": begin
+        case_name = "small";
+        link_gap_percent = 30;
+        link_gap_longest = 6;
+        st_ready_percent = 70;
+        link_passes = 3;
+        lost_words_required = 1'b1;
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $finish;
+      end
+    endcase
+  endtask
+
+  task automatic first_reset();
+    #(5.0 + real'(random_below(20)));
+    rst_core_n = 1'b0;
+    rst_pix_n = 1'b0;
+    core_reset_begin();
+    pixel_resets++;
+    #(RESET_NS + (test_name == "reset_both" ? 0.0 : real'(random_below(100))));
+    rst_pix_n = 1'b1;
+    display_armed = 1'b1;
+    if (test_name != "reset_both") #(real'(random_below(40)));
+    rst_core_n = 1'b1;
+    core_reset_end();
+  endtask
+
+  // A picture on the display during the reset shows whether the timing keeps running.
+  task automatic run_reset_core();
+    wait_mid_traffic();
+    mid_core_cycle();
+    pulse_core_reset(RESET_NS);
+  endtask
+
+  task automatic run_reset_pix();
+    wait_mid_traffic();
+    #(real'(random_below(20)));
+    pulse_pixel_reset(RESET_NS);
+  endtask
+
+  task automatic run_reset_both();
+    wait_mid_traffic();
+    mid_core_cycle();
+    pulse_both_resets(RESET_NS);
+  endtask
+
+  // Each pulse lands one clock later relative to the second segment of a displayed line 0,
+  // so that over eight pulses the reset meets every cycle of the queue's crossings.
+  task automatic run_reset_sweep();
+    int shown;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        sweep_offset = offset;
+        wait_showing(8);
+        if (pass == 0) begin
+          repeat (offset) @(negedge clk_pix);
+          #(1.0);
+          pulse_pixel_reset(RESET_NS);
+        end else begin
+          repeat (offset) @(posedge clk_core);
+          #(0.5);
+          pulse_core_reset(RESET_NS);
+        end
+        shown = shown_pictures;
+        wait_shown_after(shown);
+      end
+    end
+    link_passes = link_pass;
+  endtask
+
+  task automatic run_underflow();
+    int largest;
+    largest = 0;
+    for (int m = 0; m + 1 < picture_count; m++)
+      if (pic_width[m] * pic_height[m] >= pic_width[largest] * pic_height[largest]) largest = m;
+    pause_picture = largest;
+    link_pause_word = pic_first_word[largest] + pic_words[largest] / 2;
+    link_pause_hold = 1'b1;
+    while (!(cursor == link_pause_word && cut_frames > 0 && underflow_words > 0)) @(posedge clk_core);
+    wait_core_cycles(200);
+    link_pause_hold = 1'b0;
+  endtask
+
+  task automatic run_stalls();
+    int start;
+    while (status_last_entry < 0) @(posedge clk_core);
+    start = entry_count;
+    st_hold_low = 1'b1;
+    while (entry_count < start + 8) @(posedge clk_core);
+    wait_core_cycles(2000);
+    st_hold_low = 1'b0;
+  endtask
+
+  task automatic final_checks();
+    if (measure_throughput) report_throughput();
+    if (underflow_required && (underflow_words == 0 || cut_frames == 0))
+      fail($sformatf("no display underflow: %0d DISPLAY_UNDERFLOW words, %0d cut frames", underflow_words, cut_frames));
+    if (lost_words_required && lost_words == 0) fail("no status word carried bit 15 (words lost)");
+    if (stream_errors > 0 && core_resets <= 1 && stream_error_pictures == 0)
+      fail($sformatf("the case holds %0d stream errors and no PICTURE_DONE word reports one", stream_errors));
+    if (stream_error_pictures > stream_errors)
+      fail($sformatf("%0d pictures report stream errors, the case holds %0d", stream_error_pictures, stream_errors));
+    if (!underflow_allowed && cut_frames > 0) fail($sformatf("%0d frames were cut", cut_frames));
+    if (shown_pictures == 0) fail("no picture was shown");
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period));
+    seed = test_name.len() * 7 + 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
+    void'(next_random());
+    pixel_phase = 1.3 + real'(random_below(2000)) * 0.0107;
+
+    choose_run();
+    load_case();
+    $display("run %s: case %s, %0d pictures, %0d stream words, seed %0d, core %0.3f ns, pixel %0.3f ns from %0.3f ns",
+             test_name, case_name, picture_count, stream_length, seed, core_period, PIXEL_PERIOD, pixel_phase);
+
+    fork
+      forever #(core_period / 2.0) clk_core = ~clk_core;
+      begin
+        #(pixel_phase);
+        forever #(PIXEL_PERIOD / 2.0) clk_pix = ~clk_pix;
+      end
+    join_none
+
+    // WATCHDOG
+    limit_ns = 2.0e5;
+    for (int m = 0; m < picture_count; m++) limit_ns += 3.0 * frame_ns(m) + 20.0 * core_period * pic_words[m];
+    if (test_name == "reset_sweep") limit_ns = limit_ns + 16.0 * 4.0 * frame_ns(0) + 2.0e5;
+    if (link_passes > 1) limit_ns = 2.0 * limit_ns;
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: run not finished after %0.0f ns (link at word %0d of %0d, %0d pictures sent, %0d shown, last status for entry %0d)",
+                       limit_ns, cursor, stream_length, entry_count, shown_pictures, status_last_entry));
+        $finish;
+      end
+    join_none
+
+    first_reset();
+
+    case (test_name)
+      "reset_core": run_reset_core();
+      "reset_pix": run_reset_pix();
+      "reset_both": run_reset_both();
+      "reset_sweep": run_reset_sweep();
+      "underflow": run_underflow();
+      "stalls": run_stalls();
+      default: begin
+      end
+    endcase
+
+    while (!run_finished()) @(posedge clk_core);
+    wait_core_cycles(100);
+
+    final_checks();
+    $display("pictures sent %0d, shown %0d, picture frames %0d, blank frames %0d, cut frames %0d",
+             entry_count, shown_pictures, picture_frames, blank_frames, cut_frames);
+    $display("status words %0d, underflow words %0d, lost-word flags %0d, stream error flags %0d, core resets %0d, pixel resets %0d",
+             status_words, underflow_words, lost_words, stream_error_pictures, core_resets, pixel_resets);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  end
+
+endmodule
