@@ -16,26 +16,44 @@ kit=()
 case $unit in
   vdec_prefix_adder) sources=(vdec_prefix_adder) ;;
   vdec_rx)           sources=(vdec_pkg vdec_clock_gate vdec_rx) ; kit=(cells) ;;
-  vdec_bitbuf)       sources=(vdec_pkg vdec_sram vdec_bitbuf) ; kit=(cells sram) ;;
+  vdec_bitbuf)       sources=(vdec_pkg vdec_clock_gate vdec_sram vdec_bitbuf) ; kit=(cells sram) ;;
   vdec_ssd)          sources=(vdec_pkg vdec_clock_gate vdec_ssd) ; kit=(cells) ;;
   vdec_bufmodel)     sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_bufmodel) ; kit=(cells) ;;
   vdec_parser)       sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_ssd vdec_parser) ; kit=(cells) ;;
+  vdec_lane)         sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_lane) ; kit=(cells) ;;
+  vdec_transform)    sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_lane vdec_transform) ; kit=(cells) ;;
+  vdec_linebuf)      sources=(vdec_sram vdec_linebuf) ; kit=(sram) ;;
+  vdec_recon)        sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_sram vdec_linebuf vdec_recon) ; kit=(cells sram) ;;
+  vdec_color)        sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_color) ; kit=(cells) ;;
+  vdec_back)         sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_sram vdec_lane vdec_transform vdec_linebuf vdec_recon vdec_color) ; kit=(cells sram) ;;
   vdec_front)        sources=(vdec_pkg vdec_clock_gate vdec_sram vdec_prefix_adder vdec_rx vdec_bitbuf vdec_ssd vdec_bufmodel vdec_parser) ; kit=(cells sram) ;;
   *) echo "FAIL unknown unit $unit" ; exit 1 ;;
 esac
 
+# The wrappers name their instance "cell", a Verilog keyword, so the benches
+# read copies with the instance renamed.
 files=()
 for name in "${sources[@]}"; do
-  files+=("$repo/rtl/$name.sv")
+  case $name in
+    vdec_clock_gate|vdec_clock_mux)
+      sed 's/^\( *sky130_fd_sc_hd__[a-z0-9_]*\) cell (/\1 u_cell (/' "$repo/rtl/$name.sv" > "$work/$name.sv"
+      files+=("$work/$name.sv") ;;
+    *) files+=("$repo/rtl/$name.sv") ;;
+  esac
 done
 files+=("$repo/tb/unit/${unit}_tb.sv")
 
-# The SRAM model prints every access unless VERBOSE is cleared.
+# The SRAM model prints every access unless VERBOSE is cleared. Its copy also gets
+# a timescale, and the memory declaration moves ahead of its first use, which
+# Icarus requires.
 for item in "${kit[@]}"; do
   case $item in
     cells) files=("$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${files[@]}") ;;
     sram)
-      sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$sram" > "$work/sram_model.v"
+      sed -e 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' \
+          -e '/^reg \[DATA_WIDTH-1:0\] *mem /d' \
+          -e '/parameter T_HOLD/a reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];' \
+          -e '1i `timescale 1ns / 1ps' "$sram" > "$work/sram_model.v"
       files=("$work/sram_model.v" "${files[@]}") ;;
   esac
 done
