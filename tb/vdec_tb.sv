@@ -196,6 +196,7 @@ module vdec_tb;
       pic_packet_end[m] = -1;
       index += pic_width[m] * pic_height[m];
     end
+
     // RESTART POINTS
     // The reset case lists the configuration header in front of each picture, where the link
     // restarts after a core reset. Other cases restart from a replayed configuration packet.
@@ -238,6 +239,13 @@ module vdec_tb;
         fail($sformatf("case %s: picture %0d does not start in a data packet", case_name, m));
       if (pic_width[m] < 8 || pic_width[m] % 2 != 0 || pic_height[m] < 2 || pic_height[m] % 2 != 0)
         fail($sformatf("case %s: picture %0d is %0dx%0d", case_name, m, pic_width[m], pic_height[m]));
+    end
+
+    // A black picture would look like a blank frame to the display monitor.
+    for (int m = 0; m < picture_count; m++) begin
+      length = 0;
+      for (int pair = 0; pair < picture_pairs(m) && length == 0; pair++) if (picture_pair(m, pair) != '0) length = 1;
+      if (length == 0) fail($sformatf("case %s: picture %0d is black and can't be told from a blank frame", case_name, m));
     end
   endtask
 
@@ -850,7 +858,6 @@ module vdec_tb;
 
   // RUNS
   real  limit_ns = 0.0;
-  int   sweep_offset = 0;
   int   pause_picture = -1;
 
   task automatic choose_run();
@@ -925,26 +932,28 @@ module vdec_tb;
     pulse_both_resets(RESET_NS);
   endtask
 
-  // Each pulse lands one clock later relative to the second segment of a displayed line 0,
-  // so that over eight pulses the reset meets every cycle of the queue's crossings.
+  // Each pulse lands one clock later than the last, counted from the end of the first segment
+  // of a displayed line 0. Eight pixel clocks span the display of one segment, and sixteen core
+  // clocks span the return of its number to the core, so the pulses meet every cycle of both
+  // crossings.
   task automatic run_reset_sweep();
     int shown;
-    for (int pass = 0; pass < 2; pass++) begin
-      for (int offset = 0; offset < 8; offset++) begin
-        sweep_offset = offset;
-        wait_showing(8);
-        if (pass == 0) begin
-          repeat (offset) @(negedge clk_pix);
-          #(1.0);
-          pulse_pixel_reset(RESET_NS);
-        end else begin
-          repeat (offset) @(posedge clk_core);
-          #(0.5);
-          pulse_core_reset(RESET_NS);
-        end
-        shown = shown_pictures;
-        wait_shown_after(shown);
-      end
+    for (int offset = 0; offset < 8; offset++) begin
+      wait_showing(8);
+      repeat (offset) @(negedge clk_pix);
+      #(1.0);
+      pulse_pixel_reset(RESET_NS);
+      shown = shown_pictures;
+      wait_shown_after(shown);
+    end
+    for (int offset = 0; offset < 16; offset++) begin
+      wait_showing(8);
+      @(negedge clk_pix);
+      repeat (offset) @(posedge clk_core);
+      #(0.5);
+      pulse_core_reset(RESET_NS);
+      shown = shown_pictures;
+      wait_shown_after(shown);
     end
     link_passes = link_pass;
   endtask
@@ -962,13 +971,19 @@ module vdec_tb;
     link_pause_hold = 1'b0;
   endtask
 
+  // The long hold fills the status FIFO. Pictures must still be shown meanwhile, because the
+  // status stream never stalls decoding.
   task automatic run_stalls();
     int start;
+    int shown;
     while (status_last_entry < 0) @(posedge clk_core);
     start = entry_count;
+    shown = shown_pictures;
     st_hold_low = 1'b1;
     while (entry_count < start + 8) @(posedge clk_core);
     wait_core_cycles(2000);
+    if (shown_pictures < shown + 3)
+      fail($sformatf("%0d pictures shown while st_ready was held low for %0d pictures", shown_pictures - shown, entry_count - start));
     st_hold_low = 1'b0;
   endtask
 
@@ -1011,7 +1026,7 @@ module vdec_tb;
     // WATCHDOG
     limit_ns = 2.0e5;
     for (int m = 0; m < picture_count; m++) limit_ns += 3.0 * frame_ns(m) + 20.0 * core_period * pic_words[m];
-    if (test_name == "reset_sweep") limit_ns = limit_ns + 16.0 * 4.0 * frame_ns(0) + 2.0e5;
+    if (test_name == "reset_sweep") limit_ns = limit_ns + 24.0 * 4.0 * frame_ns(0);
     if (link_passes > 1) limit_ns = 2.0 * limit_ns;
     fork
       begin
