@@ -167,102 +167,17 @@ address that follows. This keeps every picture's data in whole mux words, so a
 read never waits for a partner word held back by a stalled header.
 
 The parser applies the pending set at the start of a picture, when every word
-before the tag has been read. At that point the set becomes the active set, and
+before the tag has been read and the picture's first mux word (the two words
+from the tag on) is in the bit buffer. Waiting for that mux word keeps a second
+configuration header at the same write address in the same set, even when the
+decoder has caught up with the link. At that point the set becomes the active set, and
 the picture carries a *new configuration* mark down the pipeline. Each stage
 uses the settings that travel with the block, or latches them from the mark, so
 the last blocks of the previous picture finish with their own settings. Before
 the first set after a core reset is applied, the decoder is idle.
 
-A register write outside the map below is ignored and sets the stream error
-flag. Values are cut to the register's width, and a value outside its range is
-replaced by the nearest value in range.
-
-.. list-table:: Configuration registers
-   :header-rows: 1
-
-   * - address
-     - name
-     - bits
-     - range
-     - after core reset
-   * - 0x00
-     - ``PIC_WIDTH``
-     - 12
-     - 8 to 2,048, even
-     - 1,920
-   * - 0x01
-     - ``PIC_HEIGHT``
-     - 11
-     - 2 to 1,024, even
-     - 720
-   * - 0x02
-     - ``BLOCK_BITS``
-     - 10
-     - 16 to 1,023 (bits per block, 16 x bits per pixel)
-     - 128
-   * - 0x03
-     - ``RC_INIT``
-     - 16
-     - 0 to ``RC_SIZE``
-     - 4,096
-   * - 0x04
-     - ``RC_SIZE``
-     - 16
-     - 256 to 65,535
-     - 16,384
-   * - 0x05
-     - ``PRED_ENABLE``
-     - 3
-     - bit 0 left, bit 1 above, bit 2 average
-     - 0b111
-   * - 0x08 to 0x0E
-     - ``RC_THRESH0`` to ``RC_THRESH6``
-     - 16
-     - any
-     - 1,024 x (k + 1)
-   * - 0x10 to 0x17
-     - ``RC_QP0`` to ``RC_QP7``
-     - 3
-     - 0 to 7
-     - k
-   * - 0x20
-     - ``H_FRONT``
-     - 8
-     - 1 to 255 pixel clocks
-     - 8
-   * - 0x21
-     - ``H_SYNC``
-     - 8
-     - 1 to 255 pixel clocks
-     - 16
-   * - 0x22
-     - ``H_BACK``
-     - 8
-     - 1 to 255 pixel clocks
-     - 16
-   * - 0x23
-     - ``V_FRONT``
-     - 8
-     - 1 to 255 lines
-     - 5
-   * - 0x24
-     - ``V_SYNC``
-     - 8
-     - 1 to 255 lines
-     - 5
-   * - 0x25
-     - ``V_BACK``
-     - 8
-     - 1 to 255 lines
-     - 5
-   * - 0x26
-     - ``SYNC_POL``
-     - 2
-     - bit 0 hsync active high, bit 1 vsync active high
-     - 0b11
-
-The values after reset give 1920x720 at 60 Hz: 1,000 pixel clocks a line and
-735 lines a frame at 44.1 MHz.
+The registers, their reset values and the handling of values out of range are
+listed in *Kamakura-VDEC interface*, section Configuration registers.
 
 Compressed pictures
 -------------------
@@ -520,41 +435,8 @@ frame again begins at line 0 of a picture.
 Status stream
 -------------
 
-Status words leave on ``st_data``, ``st_valid`` and ``st_ready``. ``st_data``
-holds still while ``st_valid`` is high and ``st_ready`` low.
-
-.. list-table:: Status word
-   :header-rows: 1
-
-   * - bits
-     - field
-   * - 31:28
-     - code
-   * - 27:16
-     - count
-   * - 15:0
-     - detail
-
-.. list-table:: Status codes
-   :header-rows: 1
-
-   * - code
-     - event
-     - count
-     - detail
-   * - 1
-     - picture decoded, after the buffer model has taken its last block
-     - picture number since core reset, from 0, modulo 4,096
-     - bit 0 buffer underflow, bit 1 buffer overflow, bit 2 mode error,
-       bit 3 stream error since the previous picture word, bit 4 new
-       configuration applied at this picture, bit 15 words lost
-   * - 2
-     - display underflow
-     - display underflows since core reset, from 1, modulo 4,096
-     - bit 15 words lost, other bits zero
-
-Words wait in a four-entry FIFO. When it is full a new word is dropped, and the
-next word that enters has bit 15 set. The status stream never stalls decoding.
+The status word and its codes are listed in *Kamakura-VDEC interface*,
+section Status stream.
 
 Resets
 ------

@@ -1,0 +1,171 @@
+Kamakura-VDEC verification plan
+===============================
+
+``vdec`` is verified at the top against a bit-exact reference model. The
+model decodes the same word stream as the block and gives every expected
+pixel and status word, and the self-checking testbench drives the block's
+ports and compares what it sees there. The testbench is written from the
+specification and the interface notes, not from the RTL. Sign-off then runs
+the same bench on the RTL and on both netlists, with coverage and mutants, and
+the project's own scripts cover what sign-off does not.
+
+Reference model
+---------------
+
+The model (``model/vdec_model.py``) follows the specification step by step:
+packets and pending sets, the mux word order, substream fields, the buffer
+model and QP, the inverse transform, prediction with its edge rules, and color
+conversion. An encoder beside it reconstructs every block through the
+decoder's own functions, so the two cannot drift apart. ``model/gen_cases.py``
+writes the cases in ``tests/cases/`` from fixed seeds, and each generated
+file says so in its first line.
+
+.. list-table:: Cases
+   :header-rows: 1
+
+   * - case
+     - pictures
+     - what it holds
+   * - ``workload``
+     - 6
+     - 256x2 pictures for the throughput figure, then 1920x8 pictures at
+       8 bits per pixel with all three prediction modes
+   * - ``config_change``
+     - 6
+     - changes of rate-control tables, ``PRED_ENABLE``, ``BLOCK_BITS`` and
+       picture size, two packets back to back with the bit buffer full,
+       widths that are not a multiple of 16 or of 8
+   * - ``small``
+     - 9
+     - 8x2 pictures back to back with a timing change
+   * - ``errors``
+     - 6
+     - unknown packet type and register address, a header at an odd address,
+       a disabled mode, buffer underflow and overflow
+   * - ``reset``
+     - 6
+     - self-contained pictures, each after its own configuration packet, so
+       the link can restart at any of them
+
+``make model-test`` runs the model's self-test. It encodes and decodes random
+small pictures, checks lossless settings for exact RGB, rederives the mux word
+order independently, and shows once that a decoder with a broken edge rule is
+caught.
+
+Testbench
+---------
+
+The testbench (``tb/vdec_tb.sv``) reads a case and sends its words on the
+stream input with the pacing of the run. Three monitors check every run:
+
+- the link driver checks that ``in_ready`` is low during a core reset, and
+  offers a word in the first cycle after each reset ends;
+- the status monitor checks the handshake, that ``st_data`` holds while
+  stalled, the codes, picture numbers in order from 0 after each core reset,
+  the detail bits against the case, and the display underflow count;
+- the display monitor rebuilds frames from the ``pix_*`` ports, checks line
+  and frame timing and sync polarity against the picture shown, checks that
+  ``pix_data`` is zero while ``pix_de`` is low, and compares every shown
+  picture pixel for pixel, in decode order, from line 0.
+
+Each run ends with ``BENCH PASS`` only if every check passed, and a watchdog
+fails a run that does not finish. The clock phase between ``clk_core`` and
+``clk_pix`` varies by seed.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - run
+     - case
+     - what it checks beyond the monitors
+   * - ``workload``
+     - workload
+     - Core cycles per block between two 256x2 pictures with nothing holding
+       the decoder (``FIGURE cycles_per_block``, ``FIGURE lanes``), then
+       1920x8 pictures at 44.1 MHz with no display underflow. It also gives
+       the activity for power.
+   * - ``config``
+     - config_change
+     - Every picture decodes with its own settings across the changes
+   * - ``small``
+     - small
+     - Smallest pictures back to back, and a timing change on the display
+   * - ``errors``
+     - errors
+     - Stream error, mode error, buffer underflow and overflow bits
+   * - ``underflow``
+     - workload
+     - The link pauses in mid-picture. A display underflow word must come,
+       the rest of that frame must be blank, and every later frame must
+       start at line 0 of a picture
+   * - ``reset_core``
+     - reset
+     - ``rst_core_n`` alone for 200 ns in mid-traffic. The link restarts at
+       a configuration packet, the display timing keeps running with blank
+       frames, and later pictures decode correctly
+   * - ``reset_pix``
+     - reset
+     - ``rst_pix_n`` alone for 200 ns in mid-traffic, with no packet after
+       it. Decoding goes on and the display shows the next picture with the
+       active timing
+   * - ``reset_both``
+     - reset
+     - Both resets together at 200 ns, from a random start state
+   * - ``reset_sweep``
+     - reset
+     - ``rst_pix_n`` at eight offsets of one pixel clock and ``rst_core_n``
+       at sixteen offsets of one core clock from the end of a displayed
+       segment, so the pulses meet every cycle of both queue crossings.
+       Pictures must resume after each
+   * - ``stalls``
+     - small
+     - Random gaps on the link and ``st_ready`` held low until the status
+       FIFO overflows. Bit 15 must appear, and pictures must still be shown
+
+``tb/run_bench.sh`` builds and runs the bench in Verilator the way sign-off
+does, for work between sign-off runs. All runs together must stay under 40
+seconds of simulation, because gate simulation and mutants repeat them.
+
+Four-state simulation
+---------------------
+
+``make xcheck`` simulates the RTL in Icarus with the kit's cell models and
+the SRAM model, holds both resets for 200 ns with the clocks running, and
+then samples every control output (``in_ready``, ``st_valid``, ``pix_de``,
+``pix_hsync``, ``pix_vsync``, ``scan_out``) for unknown or floating values.
+``st_data`` and ``pix_data`` are checked whenever their valid or enable is
+high. ``make xcheck-selftest`` runs it with ``rst_pix_n`` never asserted and
+passes only if the check then fails on the pixel outputs.
+
+Scan shift simulation
+---------------------
+
+Once the flow stitches the chains, a shift simulation on the placed netlist
+will load a pattern into each of the eight chains in shift mode and check it
+at ``scan_out``, with the chain lengths from the flow. It is not written yet.
+
+Sign-off checks
+---------------
+
+``signoff run`` covers the rest of the functional checks:
+
+- ``bench`` on the RTL, and ``gatesim`` on the synthesized and the final
+  netlist from random and all-ones starts;
+- ``coverage`` of 90% of the RTL's lines and branches over all runs, from RTL
+  freeze;
+- ``mutants``, from the first landing whose bench passes;
+- ``crossings`` in the final netlist, which also covers the flush request and
+  the raw resets;
+- ``equiv`` and ``rtl`` between the netlists and the RTL.
+
+CI runs ``lock``, ``design`` and ``bench`` at every landing, with mutants
+added once the bench passes. The four-state simulation, its self-test and the
+model self-test run in CI too.
+
+What has run
+------------
+
+At the time of writing none of the bench runs has passed on the full RTL,
+since some units are still being written. The model self-test and the
+four-state self-test have been run by their writers. Coverage, mutants, gate
+simulation, crossings and the scan shift simulation have not been run.
