@@ -34,15 +34,11 @@ xcheck:
 
 # The four-state simulation must fail when rst_pix_n is never asserted.
 xcheck-selftest:
-	@if bash scripts/xcheck.sh --no-pixel-reset > build/xcheck_selftest.log 2>&1; then \
-	  echo "xcheck passed without the pixel reset"; exit 1; \
-	else \
-	  echo "xcheck failed without the pixel reset, as it must"; \
-	fi
+	bash scripts/xcheck.sh --selftest
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, so that one landing shows all failures.
-CI_STEPS ?= signoff-ci ci-place early check-floorplan xcheck model-test
+CI_STEPS ?= signoff-ci ci-place early check-floorplan xcheck xcheck-selftest model-test
 CI_MINUTES_ci-place := 100
 CI_MINUTES_DEFAULT := 20
 

@@ -18,6 +18,9 @@
     "rtl/vdec_linebuf.sv",
     "rtl/vdec_recon.sv",
     "rtl/vdec_color.sv",
+    "rtl/vdec_flush.sv",
+    "rtl/vdec_reorder_read.sv",
+    "rtl/vdec_reorder_write.sv",
     "rtl/vdec_reorder.sv",
     "rtl/vdec_vout.sv",
     "rtl/vdec_status.sv",
@@ -25,18 +28,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "clk_pix", "period_ns": 22.676, "target_ns": 22.676}
+    {
+      "port": "clk_core",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "clk_pix",
+      "period_ns": 22.676,
+      "target_ns": 22.676
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_pix_n", "active": "low", "sync": false}
+    {
+      "port": "rst_pix_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "vdec_tb",
-    "files": ["tb/vdec_tb.sv"],
+    "files": [
+      "tb/vdec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -53,9 +76,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/vdec_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/synth.mk", "sdc": ["constraints/vdec.sdc"]},
-  "goal": {"figure": "lane_cycles_per_block", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/synth.mk",
+    "sdc": [
+      "constraints/vdec.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "lane_cycles_per_block",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
