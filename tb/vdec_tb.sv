@@ -280,6 +280,7 @@ module vdec_tb;
   int  link_pause_word = -1;
   bit  link_pause_hold = 1'b0;
   longint words_taken = 0;
+  int  buffer_bound = 0;                // bit buffer words written since core reset
   longint core_cycle = 0;
   bit  release_watch = 1'b0;
   int  release_cycles = 0;
@@ -370,6 +371,8 @@ module vdec_tb;
         push_replay(0);
       end
     end
+    if (link_kind == KIND_DATA) buffer_bound++;
+    if (link_kind == KIND_HEADER && in_data[31:24] == 8'h01 && buffer_bound % 2 == 1) buffer_bound++;
     words_taken++;
     link_presented = 1'b0;
     if (link_gap_percent > 0 && random_below(100) < link_gap_percent) link_idle = 1 + random_below(link_gap_longest);
@@ -384,6 +387,11 @@ module vdec_tb;
       if (in_valid && !in_ready && !release_watch && (link_kind == KIND_CONFIG || link_kind == KIND_UNKNOWN))
         fail($sformatf("%s payload word %0d was refused", link_kind == KIND_CONFIG ? "configuration" : "unknown packet",
                        link_from_prefix ? -1 : cursor));
+
+      // The bit buffer can't be full before 1,024 words have been written into it.
+      if (in_valid && !in_ready && !release_watch && link_kind == KIND_DATA && buffer_bound < 1024)
+        fail($sformatf("compressed word %0d was refused with at most %0d words in the bit buffer", cursor, buffer_bound));
+
       if (in_valid && in_ready) begin
         release_watch = 1'b0;
         take_word();
@@ -746,6 +754,7 @@ module vdec_tb;
   function automatic void core_reset_begin();
     link_restart();
     link_idle = 0;
+    buffer_bound = 0;
     status_base = entry_count;
     status_pictures = 0;
     status_next_number = 0;
