@@ -1,0 +1,117 @@
+# Physical flow of vdec through detailed placement. Each stage writes NN_stage.odb in
+# FLOW_DIR and is redone only when the content of its inputs changes: NN_stage.sum holds
+# their hashes and is rewritten only when one of them differs.
+
+VDEC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DESIGN_JSON ?= design.json
+FLOW_DIR ?= build/flow
+THREADS ?= 4
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+LANES ?=
+
+RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+FLOW_ABS := $(abspath $(FLOW_DIR))
+GRADE_DIR := $(FLOW_ABS)/grade
+ORFS_DIR := $(FLOW_ABS)/orfs
+ORFS_RESULTS := $(ORFS_DIR)/results/sky130hd/vdec/base
+
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl constraints/vdec.sdc
+STAGE_ENV = FLOW_DIR=$(FLOW_ABS) GRADE_DIR=$(GRADE_DIR) VDEC_ROOT=$(VDEC_ROOT) THREADS=$(THREADS) \
+  CI_FLOW=$(CI_FLOW)
+
+# write the hashes of the prerequisites, touching the file only when they change
+define hash_inputs
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@echo "settings THREADS=$(THREADS) CI_FLOW=$(CI_FLOW) LANES=$(LANES)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# run one openroad stage script, keeping its log beside the database
+define run_stage
+	cd $(VDEC_ROOT) && $(STAGE_ENV) taskset -c $(CPU_SET) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit \
+	  $(1) > $(FLOW_ABS)/$(2).log 2>&1 || { tail -30 $(FLOW_ABS)/$(2).log; exit 1; }
+	@grep -h "^report:" $(FLOW_ABS)/$(2).log || true
+endef
+
+# the first THREADS cores allowed to make; give runs side by side their own CPU_SET
+CPU_SET ?= $(shell python3 -c 'import os; cpus = sorted(os.sched_getaffinity(0)); print(",".join(map(str, cpus[:$(THREADS)])))')
+
+.PHONY: FORCE grade synth floorplan place ci-place check-floorplan test-floorplan clean-flow
+
+# GRADE SET-UP
+$(FLOW_DIR)/grade.sum: scripts/grade_setup.tcl FORCE
+	$(hash_inputs)
+
+$(GRADE_DIR)/grade.tcl: $(FLOW_DIR)/grade.sum
+	cd $(VDEC_ROOT) && GRADE_DIR=$(GRADE_DIR) $(OPENROAD) -no_init -no_splash -exit scripts/grade_setup.tcl > $(FLOW_ABS)/grade.log 2>&1 || { cat $(FLOW_ABS)/grade.log; exit 1; }
+	@grep "^grade:" $(FLOW_ABS)/grade.log
+
+grade: $(GRADE_DIR)/grade.tcl
+
+# SYNTHESIS
+$(FLOW_DIR)/01_synth.sum: $(DESIGN_JSON) $(RTL_FILES) flow/synth.mk $(GRADE_DIR)/grade.tcl FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/01_synth.v: $(FLOW_DIR)/01_synth.sum
+	rm -rf $(ORFS_DIR)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(VDEC_ROOT)/flow/synth.mk WORK_HOME=$(ORFS_DIR) \
+	  VDEC_ROOT=$(VDEC_ROOT) GRADE_DIR=$(GRADE_DIR) NUM_CORES=$(THREADS) \
+	  VERILOG_FILES="$(addprefix $(VDEC_ROOT)/,$(RTL_FILES))" \
+	  $(if $(LANES),VERILOG_TOP_PARAMS="LANES $(LANES)") \
+	  $(ORFS_RESULTS)/1_2_yosys.v > $(FLOW_ABS)/01_synth.log 2>&1 || { tail -40 $(FLOW_ABS)/01_synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_DIR)/reports/sky130hd/vdec/base/synth_stat.txt $(FLOW_DIR)/01_synth_stat.txt
+	@grep -E "Chip area|cells$$" $(FLOW_DIR)/01_synth_stat.txt | tail -2
+
+synth: $(FLOW_DIR)/01_synth.v
+
+# PHYSICAL STAGES
+# stage name, script, upstream file
+define stage
+$(FLOW_DIR)/$(1).sum: $(3) flow/$(2) $(FLOW_COMMON) $(GRADE_DIR)/grade.tcl FORCE
+	$$(hash_inputs)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
+	$$(call run_stage,flow/$(2),$(1))
+endef
+
+$(eval $(call stage,02_floorplan,floorplan.tcl,$(FLOW_DIR)/01_synth.v))
+$(eval $(call stage,03_tap,tapcell.tcl,$(FLOW_DIR)/02_floorplan.odb))
+$(eval $(call stage,04_pdn,pdn.tcl,$(FLOW_DIR)/03_tap.odb))
+$(eval $(call stage,05_scan,scan.tcl,$(FLOW_DIR)/04_pdn.odb))
+$(eval $(call stage,06_global_place,global_place.tcl,$(FLOW_DIR)/05_scan.odb))
+$(eval $(call stage,07_repair,repair.tcl,$(FLOW_DIR)/06_global_place.odb))
+$(eval $(call stage,08_detail_place,detail_place.tcl,$(FLOW_DIR)/07_repair.odb))
+
+floorplan: $(FLOW_DIR)/04_pdn.odb
+place: $(FLOW_DIR)/08_detail_place.odb $(FLOW_DIR)/08_detail_place.png
+
+# LAYOUT PICTURE
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.py
+	cd $(VDEC_ROOT) && ODB=$(FLOW_ABS)/$*.odb DEF=$(FLOW_ABS)/$*.def $(OPENROAD) -no_init -no_splash -exit \
+	  flow/write_def.tcl > $(FLOW_ABS)/$*_def.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/picture.py -rd layout_def=$(FLOW_ABS)/$*.def \
+	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(GRADE_DIR)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
+	  -rd image=$(abspath $@)
+
+# CHECKS
+check-floorplan: $(FLOW_DIR)/08_detail_place.odb
+	cd $(VDEC_ROOT) && PLACED=$(FLOW_ABS)/08_detail_place.odb $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(FLOW_ABS)/check_floorplan.log 2>&1; \
+	  grep "^check_floorplan:" $(FLOW_ABS)/check_floorplan.log || tail -20 $(FLOW_ABS)/check_floorplan.log; \
+	  grep -q "^check_floorplan: PASS" $(FLOW_ABS)/check_floorplan.log
+
+test-floorplan: $(FLOW_DIR)/08_detail_place.odb
+	cd $(VDEC_ROOT) && GRADE_DIR=$(GRADE_DIR) bash tests/floorplan/rotated_macro.sh \
+	  $(FLOW_ABS)/08_detail_place.odb $(FLOW_ABS)/tests/floorplan
+
+# Every stage stops on its own checks (SDC names, check_setup, supplies, placement), so
+# the CI target is the placed database with its picture. Global placement keeps its
+# timing-driven passes in CI, since the whole run fits well inside the limit.
+ci-place: place
+	@grep -h "^report:" $(FLOW_DIR)/0*.log
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,57 @@
+# FLOORPLAN
+set die_width 3285.0
+set die_height 2190.0
+set core_margin_x 10.12                    ;# 22 sites
+set core_margin_y 10.88                    ;# 4 rows
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set column_left {u_bitbuf 299.92 u_linebuf 1299.96 u_reorder 2199.72}
+set channel_height 60.0
+set column_margin 30.0
+
+# The router met these SRAMs only with the top edge 0.8 um above a multiple of 6.9 um.
+set sram_top_grid 6.9
+set sram_top_offset 0.8
+
+# Stacks read bottom to top. Pairs face each other across the port 1 channels, so the
+# read data and controls meet in one channel, and the middle channel of a column of four
+# carries the writes.
+set column_orient {R0 MX R0 MX}
+
+set keepout_size 365.0
+set mouth_depth 60.0                       ;# soft blockage into each channel end
+set mouth_reach 20.0                       ;# and beyond the column edge
+
+# PINS
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set west_pins {
+  in     1120 1320
+  clock  1085 1105
+  st     870 1070
+  test   600 800
+}
+set east_pins {
+  pix    700 1500
+}
+
+# TAP CELLS
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# POWER GRID
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 27.14
+set met5_pitch 27.2
+
+# PLACEMENT
+set place_density 0.60
+set padded_masters {sky130_fd_sc_hd__conb_1}
+
+# ROUTING
+set signal_layers met1-met4
+set clock_layers met3-met4
+set supply_top_layer met5
+
+# CHECKS
+set utilization_band {42.0 50.0}
