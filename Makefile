@@ -13,7 +13,7 @@ FINAL_ODB := $(FLOW_DIR)/final.odb
 FINAL_GDS := $(FLOW_DIR)/final.gds
 VIEWS_DIR := build/views
 
-.PHONY: ci signoff-ci early bench xcheck xcheck-selftest views signoff signoff-own
+.PHONY: ci signoff-ci early bench xcheck xcheck-selftest views power-sources signoff signoff-own
 
 # SIGN-OFF CHECKS IN CI
 # Mutants join once the bench passes, coverage at RTL freeze.
@@ -61,13 +61,24 @@ ci:
 	test $$failed -eq 0
 
 # HAND-OFF VIEWS
-# GDS, abstract, timing models and parasitics at both corners, netlist and SDC of each mode.
-views: $(FINAL_ODB) $(FINAL_GDS) scripts/write_views.tcl
+# GDS, abstract, netlist, the SDC of each mode, and parasitics and a timing model at
+# each corner. Each corner is a session of its own, since the SDC sets the aging by corner.
+views: $(FINAL_ODB) $(FINAL_GDS) scripts/write_views.tcl constraints/vdec.sdc
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/vdec.gds
-	openroad -no_init -no_splash -exit scripts/write_views.tcl -- $(FINAL_ODB) $(VIEWS_DIR) \
-	  > $(VIEWS_DIR)/write_views.log 2>&1 || { tail -30 $(VIEWS_DIR)/write_views.log; exit 1; }
+	for view in slow fast shift; do \
+	  FLOW_DIR=$(abspath $(FLOW_DIR)) GRADE_DIR=$(abspath $(FLOW_DIR))/grade THREADS=4 \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEW=$$view FINAL_ODB=$(FINAL_ODB) \
+	  openroad -no_init -no_splash -exit scripts/write_views.tcl > $(VIEWS_DIR)/$$view.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/$$view.log; exit 1; }; \
+	done
 	@ls -l $(VIEWS_DIR)
+
+# POWER SOURCES
+# The met5 strap ends at the west and east edges, where the chip feeds the grid.
+power-sources: $(FLOW_DIR)/04_pdn.odb signoff/power_sources.tcl
+	GRID_ODB=$(FLOW_DIR)/04_pdn.odb SOURCES_TOML=signoff/vdec_sources.toml \
+	  openroad -no_init -no_splash -exit signoff/power_sources.tcl
 
 # FULL SIGN-OFF
 # Hours long, so it stays out of CI. The command and the project's own scripts all run,

@@ -1,4 +1,4 @@
-include = "signoff/vdec.limits.toml"
+include = ["signoff/vdec.limits.toml", "signoff/vdec_sources.toml"]
 design = "design.json"
 
 [files]
@@ -31,3 +31,50 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the functional ones at placement and the chains are stitched there, so the RTL has the scan ports tied off."
+
+# PORTS
+# Drivers and loads as the SDC sets them. In shift the tester takes 8 ns of the 40 ns
+# period on each side of every port, which the SDC's test budget gives.
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_pix_n"]
+reason = "Asynchronous resets, released through vdec_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*completed_gray*", "*return_write_gray*"]
+reason = "Gray-coded segment counts and return FIFO write pointer, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*flush_request*", "*flush_want*", "*flush_acknowledge*", "*underflow_request*"]
+reason = "Queue flush handshake levels, each held until the other side has answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*update_request*", "*update_acknowledge*"]
+reason = "Video timing update handshake levels, held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*return_entries*"]
+reason = "Return FIFO words, read by the core only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*active_timing*"]
+reason = "Video timing registers, held while the update request is high and taken by the pixel side only on the synchronized request"
