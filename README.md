@@ -1,0 +1,69 @@
+# Kamakura-VDEC
+
+Kamakura-VDEC (`vdec`) is the compressed-video decoder of an automotive display deserializer. It takes fixed-rate compressed video and configuration packets from the link layer on a 32-bit stream, decodes pictures in 8x2 blocks of YCoCg-R pixels, and drives one panel of up to 1920x720 at 60 Hz, two pixels per pixel clock. It is one flat hard block in sky130 (sky130_fd_sc_hd and ten `sky130_sram_2kbyte_1rw1r_32x512_8` macros), to be closed at 75 MHz at ss, 1.60 V, 100 C under a 6% aging derate.
+
+![Placed layout of vdec](runs/placed.png)
+
+The block is not signed off.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, func | 13.333 ns (75 MHz) at ss with aging | not measured yet | |
+| pixel clock, func | 22.676 ns (44.1 MHz) | not measured yet | |
+| core clock, shift | 40 ns (25 MHz) | not measured yet | |
+| hold at ff, unaged | no negative slack | not measured yet | |
+| cycles per block x lanes | at most 48 | not measured yet | |
+| placed instances | about 37,000 planned, 74,000 at most in the limits | not measured yet | |
+| utilization at RTL freeze | 46% | not measured yet | |
+| maximum transition | 0.75 ns data, 0.40 ns clock | not measured yet | |
+| skew in each domain | 0.6 ns | not measured yet | |
+| static IR drop per rail | 3% (54 mV) with 6 mW a SRAM | not measured yet | |
+| scan | 8 chains within 10% in length | not measured yet | |
+| clock trunks | met3 and met4 at double width and spacing | not measured yet | |
+
+Figures that rest on the SRAMs are estimates, because the SRAMs have a typical Liberty view only. Every figure names the run in `runs/` that made it.
+
+## State
+
+Closed:
+
+- the specification, the interface notes and the design review, with the fixes of every case in the specification;
+- the reference model, its self-test and the test cases;
+- the sign-off configuration, with the locked limits.
+
+Open:
+
+- the RTL is being completed, and the bench has not yet passed on it;
+- the flow reaches detailed placement only, so routing, the hand-off views and a full sign-off run are still to come;
+- the scan shift simulation is not written;
+- coverage and mutants join CI once the bench passes.
+
+## Documents
+
+- *Kamakura-VDEC specification* (`doc/spec.rst`), with the floorplan and clocking
+- *Kamakura-VDEC microarchitecture* (`doc/microarchitecture.rst`)
+- *Kamakura-VDEC interface* (`doc/interface.rst`), ports, registers and status
+- *Kamakura-VDEC integration notes* (`doc/integration.rst`)
+- *Kamakura-VDEC verification plan* (`doc/verification.rst`)
+- *Kamakura-VDEC design review* (`doc/design_review.rst`)
+- the table of runs (`runs/README.rst`)
+
+## Tools
+
+The installed `signoff` command is the project's sign-off, configured in `signoff/vdec.toml`. The project also needs OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with its built-in slang front end, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the sky130A PDK with its SRAM macros (`PDK_ROOT`).
+
+## Use
+
+```
+make ci              # the test command that CI runs
+make place           # synthesis through detailed placement in build/flow
+make bench           # the testbench runs in Verilator
+make xcheck          # four-state simulation in Icarus
+make model-test      # self-test of the reference model
+make views           # GDS, LEF, Liberty, netlist, SPEF and SDC in build/views
+make signoff         # the full sign-off run and the project's own checks
+```
+
+`make ci` runs the sign-off checks `lock`, `design` and `bench`, the flow through placement with its floorplan check, `signoff run --early` on the placed database, the four-state simulation with its self-test, and the model self-test. It prints one line per step and closes with the count of steps passed and failed.
