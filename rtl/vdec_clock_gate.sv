@@ -7,7 +7,7 @@ module vdec_clock_gate (
   output logic gated_clock
 );
 
-  sky130_fd_sc_hd__sdlclkp_2 cell (
+  sky130_fd_sc_hd__sdlclkp_2 latch_gate (
     .CLK  (clock),
     .GATE (enable),
     .SCE  (test_enable),

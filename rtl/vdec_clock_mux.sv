@@ -7,7 +7,7 @@ module vdec_clock_mux (
   output logic clock
 );
 
-  sky130_fd_sc_hd__mux2_2 cell (
+  sky130_fd_sc_hd__mux2_2 select (
     .A0 (functional_clock),
     .A1 (test_clock),
     .S  (test_mode),
