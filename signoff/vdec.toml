@@ -33,12 +33,17 @@ stage = "layout"
 reason = "Scan flops replace the functional ones at placement and the chains are stitched there, so the RTL has the scan ports tied off."
 
 # PORTS
-# Drivers and loads as the SDC sets them. In shift the tester takes 8 ns of the 40 ns
-# period on each side of every port, which the SDC's test budget gives.
+# Drivers and loads as the SDC sets them. The tester takes 8 ns of the 40 ns shift
+# period on each side of the scan ports, and of every other port in shift.
 [[timing.port]]
 name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
 
 [[timing.port]]
 name = "*"
