@@ -13,6 +13,7 @@ sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1r
 
 # SOURCES PER UNIT
 kit=()
+vectors=""
 case $unit in
   vdec_prefix_adder) sources=(vdec_prefix_adder) ;;
   vdec_rx)           sources=(vdec_pkg vdec_clock_gate vdec_rx) ; kit=(cells) ;;
@@ -23,9 +24,9 @@ case $unit in
   vdec_lane)         sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_lane) ; kit=(cells) ;;
   vdec_transform)    sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_lane vdec_transform) ; kit=(cells) ;;
   vdec_linebuf)      sources=(vdec_sram vdec_linebuf) ; kit=(sram) ;;
-  vdec_recon)        sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_sram vdec_linebuf vdec_recon) ; kit=(cells sram) ;;
+  vdec_recon)        sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_sram vdec_linebuf vdec_recon) ; kit=(cells sram) ; vectors=back_vectors ;;
   vdec_color)        sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_color) ; kit=(cells) ;;
-  vdec_back)         sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_sram vdec_lane vdec_transform vdec_linebuf vdec_recon vdec_color) ; kit=(cells sram) ;;
+  vdec_back)         sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_sram vdec_lane vdec_transform vdec_linebuf vdec_recon vdec_color) ; kit=(cells sram) ; vectors=back_vectors ;;
   vdec_front)        sources=(vdec_pkg vdec_clock_gate vdec_sram vdec_prefix_adder vdec_rx vdec_bitbuf vdec_ssd vdec_bufmodel vdec_parser) ; kit=(cells sram) ;;
   *) echo "FAIL unknown unit $unit" ; exit 1 ;;
 esac
@@ -57,6 +58,11 @@ for item in "${kit[@]}"; do
       files=("$work/sram_model.v" "${files[@]}") ;;
   esac
 done
+
+# MODEL VECTORS
+if [ -n "$vectors" ]; then
+  python3 "$repo/tb/unit/$vectors.py" "$work" || { echo "FAIL $unit vectors"; exit 1; }
+fi
 
 # BUILD AND RUN
 log=$work/$simulator.log
