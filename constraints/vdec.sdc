@@ -108,15 +108,15 @@ if {$mode ne "shift"} {
 # ports, and the rest is left for the wires from the west pins to chain ends that may
 # lie anywhere in the block. The functional ports are held by the tester in shift, so
 # they take the same budget there. scan_en is timed in the flow only, since every
-# sign-off mode holds it by case analysis.
+# sign-off mode holds it by case analysis. It changes while the shift clock is held, so
+# its tree to every flop gets the whole cycle.
 set test_budget 8.0
 set_input_delay {*}$core_clock -max $test_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_clock -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 if {$mode eq "flow"} {
-  set_input_delay {*}$core_clock -max $test_budget [get_ports scan_en]
-  set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+  set_input_delay {*}$core_clock 0.0 [get_ports scan_en]
 }
 if {$mode eq "shift"} {
   set held_inputs [get_ports {in_data[*] in_valid st_ready}]

@@ -44,14 +44,14 @@ CPU_SET ?= $(shell python3 -c 'import os; cpus = sorted(os.sched_getaffinity(0))
 $(FLOW_DIR)/grade.sum: scripts/grade_setup.tcl FORCE
 	$(hash_inputs)
 
-$(GRADE_DIR)/grade.tcl: $(FLOW_DIR)/grade.sum
+$(FLOW_DIR)/grade/grade.tcl: $(FLOW_DIR)/grade.sum
 	cd $(VDEC_ROOT) && GRADE_DIR=$(GRADE_DIR) $(OPENROAD) -no_init -no_splash -exit scripts/grade_setup.tcl > $(FLOW_ABS)/grade.log 2>&1 || { cat $(FLOW_ABS)/grade.log; exit 1; }
 	@grep "^grade:" $(FLOW_ABS)/grade.log
 
-grade: $(GRADE_DIR)/grade.tcl
+grade: $(FLOW_DIR)/grade/grade.tcl
 
 # SYNTHESIS
-$(FLOW_DIR)/01_synth.sum: $(DESIGN_JSON) $(RTL_FILES) flow/synth.mk $(GRADE_DIR)/grade.tcl FORCE
+$(FLOW_DIR)/01_synth.sum: $(DESIGN_JSON) $(RTL_FILES) flow/synth.mk $(FLOW_DIR)/grade/grade.tcl FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/01_synth.v: $(FLOW_DIR)/01_synth.sum
@@ -68,9 +68,9 @@ $(FLOW_DIR)/01_synth.v: $(FLOW_DIR)/01_synth.sum
 synth: $(FLOW_DIR)/01_synth.v
 
 # PHYSICAL STAGES
-# stage name, script, upstream file
+# stage name, script, upstream file, further scripts
 define stage
-$(FLOW_DIR)/$(1).sum: $(3) flow/$(2) $(FLOW_COMMON) $(GRADE_DIR)/grade.tcl FORCE
+$(FLOW_DIR)/$(1).sum: $(3) flow/$(2) $(4) $(FLOW_COMMON) $(FLOW_DIR)/grade/grade.tcl FORCE
 	$$(hash_inputs)
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
@@ -81,7 +81,7 @@ $(eval $(call stage,02_floorplan,floorplan.tcl,$(FLOW_DIR)/01_synth.v))
 $(eval $(call stage,03_tap,tapcell.tcl,$(FLOW_DIR)/02_floorplan.odb))
 $(eval $(call stage,04_pdn,pdn.tcl,$(FLOW_DIR)/03_tap.odb))
 $(eval $(call stage,05_scan,scan.tcl,$(FLOW_DIR)/04_pdn.odb))
-$(eval $(call stage,06_global_place,global_place.tcl,$(FLOW_DIR)/05_scan.odb))
+$(eval $(call stage,06_global_place,global_place.tcl,$(FLOW_DIR)/05_scan.odb,flow/scan_stitch.tcl))
 $(eval $(call stage,07_repair,repair.tcl,$(FLOW_DIR)/06_global_place.odb))
 $(eval $(call stage,08_detail_place,detail_place.tcl,$(FLOW_DIR)/07_repair.odb))
 

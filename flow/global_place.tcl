@@ -12,5 +12,7 @@ global_placement -timing_driven -density $place_density
 # Timing-driven placement buffers long nets on its way.
 global_connect
 
+source flow/scan_stitch.tcl
+
 stage_report 06_global_place 1
 save_stage 06_global_place

@@ -34,6 +34,13 @@ set east_pins {
   pix    700 1500
 }
 
+# SCAN
+set scan_chains 8
+set scan_stripe_height 100.0
+set scan_lockup_master sky130_fd_sc_hd__dlxtn_1
+set scan_out_buffer sky130_fd_sc_hd__buf_2
+set scan_enable_tree {32 sky130_fd_sc_hd__buf_4 16 sky130_fd_sc_hd__buf_8}   ;# fanout and driver by level
+
 # TAP CELLS
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
@@ -54,4 +61,7 @@ set clock_layers met3-met4
 set supply_top_layer met5
 
 # CHECKS
+# The plan's 46% with 4 points either way, the drift of the cell count between RTL
+# drops. The grid, tree and repair add 7 to 10 points before routing, and the ceiling
+# seen to route clean on met1 to met4 is 68%.
 set utilization_band {42.0 50.0}

@@ -74,6 +74,83 @@ if {$flops == 0 || $scan_flops != $flops} {
   fail "[expr {$flops - $scan_flops}] of $flops registers are not scan flops"
 }
 
+# CHAINS
+# Each chain is followed from its scan input through buffers, lockup latches and the
+# scan flops' SCD pins to its scan output.
+proc stops {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" && [regexp {__se?df} $master]} {
+        lappend found [list flop $inst]
+      } elseif {$pin eq "D" && [string match *dlxtn* $master]} {
+        lappend found [list latch $inst]
+      } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "Q"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+set lengths {}
+set chained 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { fail "no scan_in\[$chain\]"; continue }
+  set net [$bterm getNet]
+  set length 0
+  set last ""
+  set ended 0
+  while {$net ne "NULL" && $length <= $flops} {
+    set next [stops $net]
+    set step [lsearch -inline -index 0 -not -all $next port]
+    if {[llength $step] > 1} { fail "chain $chain forks after [expr {$last eq {} ? {its input} : [$last getName]}]"; break }
+    if {![llength $step]} {
+      set ended [expr {[lsearch -exact $next [list port "scan_out\[$chain\]"]] >= 0}]
+      break
+    }
+    lassign [lindex $step 0] kind inst
+    if {$kind eq "flop"} {
+      incr length
+      set last $inst
+    }
+    set net [output_net $inst]
+  }
+  if {!$ended} { fail "chain $chain does not reach scan_out\[$chain\]" }
+  if {$last ne "" && [regexp {/stage1$} [$last getName]]} { fail "chain $chain ends on synchronizer stage [$last getName]" }
+  lappend lengths $length
+  incr chained $length
+}
+note "chains [join $lengths { }]"
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] > 0} {
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  if {$longest - $shortest > 0.10 * $longest} { fail "chain lengths $shortest to $longest differ by more than 10%" }
+}
+if {$chained != $scan_flops} { fail "the chains hold $chained of $scan_flops scan flops" }
+
 # MACROS
 set macros {}
 foreach inst [$block getInsts] {

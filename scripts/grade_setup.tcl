@@ -44,6 +44,17 @@ foreach name {met3 met4} {
   puts "grade: $name minimum width $width spacing $spacing, clock rule [expr {2 * $width}] / [expr {2 * $spacing}]"
 }
 
+set widths {}
+set spacings {}
+foreach line $ndr_lines {
+  lassign $line name width spacing
+  lappend widths $name $width
+  lappend spacings $name $spacing
+}
+set channel [open $out/clock_ndr.tcl w]
+puts $channel "create_ndr -name clock_double -width {$widths} -spacing {$spacings}"
+close $channel
+
 set channel [open $out/grade.tcl w]
 puts $channel "set grade_aging_late $aging_late"
 puts $channel "set grade_transition {$limits}"
