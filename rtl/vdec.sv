@@ -124,6 +124,7 @@ module vdec
   logic [2:0]                 block_qp;
   logic                       buffer_underflow;
   logic                       buffer_overflow;
+  decode_config_t             active_decode;
   logic                       coef_valid;
   logic                       coef_ready;
   logic [2:0][1:0][7:0][11:0] coef_data;
@@ -163,6 +164,7 @@ module vdec
     .qp               (block_qp),
     .underflow        (buffer_underflow),
     .overflow         (buffer_overflow),
+    .decode           (active_decode),
     .coef_valid       (coef_valid),
     .coef_ready       (coef_ready),
     .coef_data        (coef_data),
@@ -247,6 +249,7 @@ module vdec
     .clock         (clk_core),
     .reset_n       (core_reset_n),
     .scan_enable   (scan_en),
+    .decode        (active_decode),
     .block_valid   (block_valid),
     .block_bits    (block_bits),
     .qp_offset     (block_qp_offset),
