@@ -436,10 +436,14 @@ module vdec_parser
         .gated_clock (group_clock)
       );
 
+      logic [2:0][3:0][11:0] stored;
+
+      always_ff @(posedge group_clock) begin
+        stored <= values;
+      end
+
       for (genvar component = 0; component < 3; component++) begin : g_component
-        always_ff @(posedge group_clock) begin
-          store[entry][component][step_index / 2][4 * (step_index % 2) +: 4] <= values[component + 1];
-        end
+        assign store[entry][component][step_index / 2][4 * (step_index % 2) +: 4] = stored[component];
       end
     end
 
@@ -453,9 +457,14 @@ module vdec_parser
       .gated_clock (info_clock)
     );
 
+    logic [19:0] stored_info;
+    logic [2:0]  stored_qp;
+
     always_ff @(posedge info_clock) begin
-      store_info[entry] <= info_next;
+      stored_info <= info_next;
     end
+
+    assign store_info[entry] = stored_info;
 
     vdec_clock_gate u_qp_gate (
       .clock       (clock),
@@ -465,8 +474,10 @@ module vdec_parser
     );
 
     always_ff @(posedge qp_clock) begin
-      store_qp[entry] <= qp;
+      stored_qp <= qp;
     end
+
+    assign store_qp[entry] = stored_qp;
   end
 
   function automatic logic [1:0] next_entry(logic [1:0] entry);

@@ -96,7 +96,4 @@ package vdec_pkg;
     RESET_H_BACK, RESET_V_FRONT, RESET_V_SYNC, RESET_V_BACK, RESET_SYNC_POL
   };
 
-  // BIT BUFFER
-  localparam int BITBUF_WORDS = 1024;
-
 endpackage

@@ -193,7 +193,7 @@ module vdec_rx
 
   vdec_clock_gate u_width_gate (
     .clock       (clock),
-    .enable      (write_select[ADDRESS_PIC_WIDTH]),
+    .enable      (write_select[6'(ADDRESS_PIC_WIDTH)]),
     .test_enable (scan_enable),
     .gated_clock (width_clock)
   );
@@ -208,7 +208,7 @@ module vdec_rx
 
   vdec_clock_gate u_height_gate (
     .clock       (clock),
-    .enable      (write_select[ADDRESS_PIC_HEIGHT]),
+    .enable      (write_select[6'(ADDRESS_PIC_HEIGHT)]),
     .test_enable (scan_enable),
     .gated_clock (height_clock)
   );
@@ -223,7 +223,7 @@ module vdec_rx
 
   vdec_clock_gate u_block_bits_gate (
     .clock       (clock),
-    .enable      (write_select[ADDRESS_BLOCK_BITS]),
+    .enable      (write_select[6'(ADDRESS_BLOCK_BITS)]),
     .test_enable (scan_enable),
     .gated_clock (block_bits_clock)
   );
@@ -242,7 +242,7 @@ module vdec_rx
 
   vdec_clock_gate u_rc_init_gate (
     .clock       (clock),
-    .enable      (write_select[ADDRESS_RC_INIT] || init_limit),
+    .enable      (write_select[6'(ADDRESS_RC_INIT)] || init_limit),
     .test_enable (scan_enable),
     .gated_clock (rc_init_clock)
   );
@@ -257,7 +257,7 @@ module vdec_rx
 
   vdec_clock_gate u_rc_size_gate (
     .clock       (clock),
-    .enable      (write_select[ADDRESS_RC_SIZE]),
+    .enable      (write_select[6'(ADDRESS_RC_SIZE)]),
     .test_enable (scan_enable),
     .gated_clock (rc_size_clock)
   );
@@ -272,7 +272,7 @@ module vdec_rx
 
   vdec_clock_gate u_pred_enable_gate (
     .clock       (clock),
-    .enable      (write_select[ADDRESS_PRED_ENABLE]),
+    .enable      (write_select[6'(ADDRESS_PRED_ENABLE)]),
     .test_enable (scan_enable),
     .gated_clock (pred_enable_clock)
   );
@@ -287,40 +287,46 @@ module vdec_rx
 
   for (genvar index = 0; index < 7; index++) begin : g_rc_thresh
     logic thresh_clock;
+    logic [15:0] stored;
 
     vdec_clock_gate u_gate (
       .clock       (clock),
-      .enable      (write_select[ADDRESS_RC_THRESH0 + 8'(index)]),
+      .enable      (write_select[6'(ADDRESS_RC_THRESH0) + 6'(index)]),
       .test_enable (scan_enable),
       .gated_clock (thresh_clock)
     );
 
     always_ff @(posedge thresh_clock or negedge reset_n) begin
       if (!reset_n) begin
-        rc_thresh[index] <= RESET_RC_THRESH[16 * index +: 16];
+        stored <= RESET_RC_THRESH[16 * index +: 16];
       end else begin
-        rc_thresh[index] <= value;
+        stored <= value;
       end
     end
+
+    assign rc_thresh[index] = stored;
   end
 
   for (genvar index = 0; index < 8; index++) begin : g_rc_qp
     logic qp_clock;
+    logic [2:0] stored;
 
     vdec_clock_gate u_gate (
       .clock       (clock),
-      .enable      (write_select[ADDRESS_RC_QP0 + 8'(index)]),
+      .enable      (write_select[6'(ADDRESS_RC_QP0) + 6'(index)]),
       .test_enable (scan_enable),
       .gated_clock (qp_clock)
     );
 
     always_ff @(posedge qp_clock or negedge reset_n) begin
       if (!reset_n) begin
-        rc_qp[index] <= RESET_RC_QP[3 * index +: 3];
+        stored <= RESET_RC_QP[3 * index +: 3];
       end else begin
-        rc_qp[index] <= value[2:0];
+        stored <= value[2:0];
       end
     end
+
+    assign rc_qp[index] = stored;
   end
 
   localparam logic [47:0] RESET_PORCH = {
@@ -329,26 +335,29 @@ module vdec_rx
 
   for (genvar index = 0; index < 6; index++) begin : g_porch
     logic porch_clock;
+    logic [7:0] stored;
 
     vdec_clock_gate u_gate (
       .clock       (clock),
-      .enable      (write_select[ADDRESS_H_FRONT + 8'(index)]),
+      .enable      (write_select[6'(ADDRESS_H_FRONT) + 6'(index)]),
       .test_enable (scan_enable),
       .gated_clock (porch_clock)
     );
 
     always_ff @(posedge porch_clock or negedge reset_n) begin
       if (!reset_n) begin
-        porch[index] <= RESET_PORCH[8 * index +: 8];
+        stored <= RESET_PORCH[8 * index +: 8];
       end else begin
-        porch[index] <= (value[7:0] == 8'd0) ? 8'd1 : value[7:0];
+        stored <= (value[7:0] == 8'd0) ? 8'd1 : value[7:0];
       end
     end
+
+    assign porch[index] = stored;
   end
 
   vdec_clock_gate u_sync_pol_gate (
     .clock       (clock),
-    .enable      (write_select[ADDRESS_SYNC_POL]),
+    .enable      (write_select[6'(ADDRESS_SYNC_POL)]),
     .test_enable (scan_enable),
     .gated_clock (sync_pol_clock)
   );
