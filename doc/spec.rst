@@ -421,8 +421,11 @@ error.
 
 A picture with a new timing is shown with that timing. While pictures are
 being shown, the timing changes at the end of the last frame of the old
-timing. While the pixel side is idle (blank frames), an update restarts the
-timing at once, at the first line of the vertical front porch.
+timing. While the pixel side is idle, that is in a frame that started blank,
+an update restarts the timing at once, at the first line of the vertical front
+porch. A frame that started with a picture always runs to its end with its own
+timing, even when a flush or an underflow blanks the rest of it, so that the
+panel never sees a short frame.
 
 If a pixel that a frame needs is in a segment that is not yet complete, that is
 a display underflow. The rest of the frame is blank, a display underflow word
