@@ -394,7 +394,8 @@ module vdec_parser
   end
 
   // BLOCK ASSEMBLY
-  // Groups are written straight into the block store, one entry a block.
+  // Groups are written straight into the block store, one entry a block. The
+  // decoders give a group's values in the cycle after its step.
   logic [BLOCKS-1:0][2:0][1:0][7:0][11:0] store;
   logic [BLOCKS-1:0][19:0]                store_info;    // block info less the QP
   logic [BLOCKS-1:0][2:0]                 store_qp;
@@ -427,7 +428,7 @@ module vdec_parser
       logic group_clock;
       logic group_enable;
 
-      assign group_enable = step_enable && (group == 2'(step_index)) && (write_entry == 2'(entry));
+      assign group_enable = stage_valid && (stage_group == 2'(step_index)) && (stage_entry == 2'(entry));
 
       vdec_clock_gate u_group_gate (
         .clock       (clock),

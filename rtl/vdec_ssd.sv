@@ -142,7 +142,34 @@ module vdec_ssd #(
     end
 
     // VALUE EXTRACTION
-    // Bit b of value i under size s comes from one window bit, and bits above
+    // The stepped group is held for one cycle and its values are taken apart
+    // from the register, which keeps the wide shift out of the block store path.
+    logic [59:0]      held;
+    logic             held_clock;
+    logic [SIZES-1:0] held_size;
+
+    vdec_clock_gate u_held_gate (
+      .clock       (clock),
+      .enable      (step),
+      .test_enable (scan_enable),
+      .gated_clock (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+      held <= window;
+    end
+
+    for (genvar size = 0; size < SIZES; size++) begin : g_held_size
+      if (size == 0) begin : g_zero
+        assign held_size[size] = !held[59];
+      end else if (size == 12) begin : g_full
+        assign held_size[size] = &held[59 -: 12];
+      end else begin : g_short
+        assign held_size[size] = &held[59 -: size] && !held[59 - size];
+      end
+    end
+
+    // Bit b of value i under size s comes from one held bit, and bits above
     // the size repeat the sign bit.
     for (genvar index = 0; index < 4; index++) begin : g_value
       for (genvar bit_index = 0; bit_index < 12; bit_index++) begin : g_bit
@@ -151,7 +178,7 @@ module vdec_ssd #(
         for (genvar size = 1; size < SIZES; size++) begin : g_size
           localparam int PREFIX = (size == 12) ? 12 : size + 1;
           localparam int BIT = (bit_index < size) ? bit_index : size - 1;
-          assign source[size] = size_select[size] && window[59 - PREFIX - index * size - (size - 1 - BIT)];
+          assign source[size] = held_size[size] && held[59 - PREFIX - index * size - (size - 1 - BIT)];
         end
         assign values[index][bit_index] = |source;
       end

@@ -41,6 +41,22 @@ module vdec_ssd_tb;
 
   always #5 clock = ~clock;
 
+  // Values of a stepped group appear in the cycle after the step
+  logic       checking;
+  logic [47:0] expected_values;
+
+  always @(posedge clock) begin
+    checking <= step[1];
+    expected_values <= expected[1][steps[1] - 1];
+  end
+
+  always @(negedge clock) begin
+    if (checking && values != expected_values) begin
+      errors++;
+      if (errors < 10) $display("ERROR values %h expected %h", values, expected_values);
+    end
+  end
+
   task automatic put_bits(int stream, logic [63:0] value, int count);
     for (int index = count - 1; index >= 0; index--) begin
       current[stream] = {current[stream][62:0], value[index]};
@@ -135,10 +151,6 @@ module vdec_ssd_tb;
             if (index == 0 && {mode, qp_offset} != expected[0][steps[0]][3:0]) begin
               errors++;
               if (errors < 10) $display("ERROR field %0d mode %0d offset %0d", steps[0], mode, qp_offset);
-            end
-            if (index == 1 && values != expected[1][steps[1]]) begin
-              errors++;
-              if (errors < 10) $display("ERROR group %0d values %h expected %h", steps[1], values, expected[1][steps[1]]);
             end
             steps[index]++;
           end
