@@ -165,7 +165,7 @@ model self-test run in CI too.
 What has run
 ------------
 
-At the time of writing none of the bench runs has passed on the full RTL,
-since some units are still being written. The model self-test and the
-four-state self-test have been run by their writers. Coverage, mutants, gate
-simulation, crossings and the scan shift simulation have not been run.
+The model self-test passes its 15 tests. The bench and the four-state
+simulation have been run on the RTL as it stands while its units are being
+joined, and neither passes yet. Coverage, mutants, gate simulation, crossings
+and the scan shift simulation have not been run.
