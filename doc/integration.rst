@@ -81,7 +81,7 @@ Clocks and resets
    * - ``clk_core`` in shift
      - 40 ns (25 MHz)
      - 0.40 ns
-     - the only clock; ``clk_pix`` is not used
+     - the only clock, ``clk_pix`` unused
 
 Hold uncertainty is 0.05 ns on every clock. The two functional clocks may have
 any phase and frequency relation, because every crossing inside the block is
@@ -103,8 +103,8 @@ Drivers and loads
 
 The constraints assume short wires to neighbouring blocks on both edges:
 
-- every input, the clocks included, is driven by ``sky130_fd_sc_hd__buf_4``;
-- every output drives 10 fF.
+- Every input, the clocks included, is driven by ``sky130_fd_sc_hd__buf_4``.
+- Every output drives 10 fF.
 
 A chip that places the block farther from the link layer or the video port
 must check the port budgets with its own loads, using the timing model.

@@ -58,12 +58,12 @@ Testbench
 The testbench (``tb/vdec_tb.sv``) reads a case and sends its words on the
 stream input with the pacing of the run. Three monitors check every run:
 
-- the link driver checks that ``in_ready`` is low during a core reset, and
-  offers a word in the first cycle after each reset ends;
-- the status monitor checks the handshake, that ``st_data`` holds while
+- The link driver checks that ``in_ready`` is low during a core reset, and
+  offers a word in the first cycle after each reset ends.
+- The status monitor checks the handshake, that ``st_data`` holds while
   stalled, the codes, picture numbers in order from 0 after each core reset,
-  the detail bits against the case, and the display underflow count;
-- the display monitor rebuilds frames from the ``pix_*`` ports, checks line
+  the detail bits against the case, and the display underflow count.
+- The display monitor rebuilds frames from the ``pix_*`` ports, checks line
   and frame timing and sync polarity against the picture shown, checks that
   ``pix_data`` is zero while ``pix_de`` is low, and compares every shown
   picture pixel for pixel, in decode order, from line 0.
@@ -150,12 +150,12 @@ Sign-off checks
 ``signoff run`` covers the rest of the functional checks:
 
 - ``bench`` on the RTL, and ``gatesim`` on the synthesized and the final
-  netlist from random and all-ones starts;
+  netlist from random and all-ones starts.
 - ``coverage`` of 90% of the RTL's lines and branches over all runs, from RTL
-  freeze;
-- ``mutants``, from the first landing whose bench passes;
+  freeze.
+- ``mutants``, from the first landing whose bench passes.
 - ``crossings`` in the final netlist, which also covers the flush request and
-  the raw resets;
+  the raw resets.
 - ``equiv`` and ``rtl`` between the netlists and the RTL.
 
 CI runs ``lock``, ``design`` and ``bench`` at every landing, with mutants

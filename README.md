@@ -29,26 +29,20 @@ Figures that rest on the SRAMs are estimates, because the SRAMs have a typical L
 
 Closed:
 
-- the specification, the interface notes and the design review, with the fixes of every case in the specification;
-- the reference model, its self-test and the test cases;
-- the sign-off configuration, with the locked limits.
+- The specification, the interface notes and the design review, with the fixes of every case in the specification.
+- The reference model, its self-test and the test cases.
+- The sign-off configuration, with the locked limits.
 
 Open:
 
-- the RTL is being completed, and the bench has not yet passed on it;
-- the flow reaches detailed placement only, so routing, the hand-off views and a full sign-off run are still to come;
-- the scan shift simulation is not written;
-- coverage and mutants join CI once the bench passes.
+- The RTL is being completed, and the bench has not yet passed on it.
+- The flow reaches detailed placement only, so routing, the hand-off views and a full sign-off run are still to come.
+- The scan shift simulation is not written.
+- Coverage and mutants join CI once the bench passes.
 
 ## Documents
 
-- *Kamakura-VDEC specification* (`doc/spec.rst`), with the floorplan and clocking
-- *Kamakura-VDEC microarchitecture* (`doc/microarchitecture.rst`)
-- *Kamakura-VDEC interface* (`doc/interface.rst`), ports, registers and status
-- *Kamakura-VDEC integration notes* (`doc/integration.rst`)
-- *Kamakura-VDEC verification plan* (`doc/verification.rst`)
-- *Kamakura-VDEC design review* (`doc/design_review.rst`)
-- the table of runs (`runs/README.rst`)
+The documents are in `doc/`: the *Kamakura-VDEC specification* with its floorplan and clocking, the *Kamakura-VDEC microarchitecture*, the *Kamakura-VDEC interface* (ports, registers and status), the *Kamakura-VDEC integration notes*, the *Kamakura-VDEC verification plan* and the *Kamakura-VDEC design review*. The table of runs and their records are in `runs/`.
 
 ## Tools
 
