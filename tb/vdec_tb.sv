@@ -80,7 +80,7 @@ module vdec_tb;
   function automatic void fail(input string message);
     failures++;
     $display("BENCH FAIL at %0d ns: %s", $time, message);
-    if (failures >= 12) begin
+    if (failures >= 20) begin
       $display("BENCH FAIL: stopped after %0d failures", failures);
       $finish;
     end
@@ -618,6 +618,7 @@ module vdec_tb;
         display_bound = cut_bound;
       end
       default: begin
+        if (frame_entry >= 0) check_frame_timing(entry_meta[frame_entry], length);
         if (frame_entry + 1 > display_next) display_next = frame_entry + 1;
       end
     endcase
@@ -653,10 +654,15 @@ module vdec_tb;
         end
       end
     end
+    // The frame is still timed against the picture expected next, to tell a data fault from a
+    // timing fault.
     frame_kind = FRAME_FAILED;
-    fail($sformatf("frame shows %015h at pixel pair %0d, which is not the start of picture %0d%s", pair, frame_pairs,
-         display_next < entry_count ? entry_meta[display_next] : -1,
-         display_skip ? $sformatf(" or of a later one up to sequence entry %0d", display_bound) : " (the next in decode order)"));
+    frame_entry = display_next < entry_count ? display_next : -1;
+    fail($sformatf("frame shows %015h at pixel pair %0d, which is not the start of picture %0d%s%s", pair, frame_pairs,
+         frame_entry >= 0 ? entry_meta[frame_entry] : -1,
+         display_skip ? $sformatf(" or of a later one up to sequence entry %0d", display_bound) : " (the next in decode order)",
+         frame_entry >= 0 && frame_pairs < picture_pairs(entry_meta[frame_entry]) ?
+           $sformatf(", expected %015h", picture_pair(entry_meta[frame_entry], frame_pairs)) : ""));
   endfunction
 
   function automatic void check_pair(input logic [59:0] pair);
