@@ -21,9 +21,13 @@ kit=$PDK_ROOT/sky130A/libs.ref
 mkdir -p "$folder"
 
 # SOURCES
-# The SRAM model prints every access unless VERBOSE is cleared, so a copy is used.
-sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' \
+# The SRAM model prints every access unless VERBOSE is cleared, and Icarus won't bind its
+# memory before the declaration, so a copy is used with the memory declared after the ports.
+sed -e 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' \
+  -e '/^reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];/d' \
+  -e 's/^\(  output \[DATA_WIDTH-1:0\] dout1;.*\)/\1\n  reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];/' \
   "$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v" > "$folder/sram.v"
+grep -q '^  reg \[DATA_WIDTH-1:0\] mem' "$folder/sram.v" || { echo "XCHECK FAIL: the SRAM model copy was not made"; exit 1; }
 if [ -n "$netlist" ]; then
   [ -f "$netlist" ] || { echo "XCHECK FAIL: no netlist $netlist"; exit 1; }
   design=$netlist
