@@ -20,7 +20,6 @@ case $unit in
   vdec_bitbuf)       sources=(vdec_pkg vdec_clock_gate vdec_sram vdec_bitbuf) ; kit=(cells sram) ;;
   vdec_ssd)          sources=(vdec_pkg vdec_clock_gate vdec_ssd) ; kit=(cells) ;;
   vdec_bufmodel)     sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_bufmodel) ; kit=(cells) ;;
-  vdec_parser)       sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_ssd vdec_parser) ; kit=(cells) ;;
   vdec_lane)         sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_lane) ; kit=(cells) ;;
   vdec_transform)    sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_lane vdec_transform) ; kit=(cells) ;;
   vdec_linebuf)      sources=(vdec_sram vdec_linebuf) ; kit=(sram) ;;

@@ -217,7 +217,7 @@ module vdec_front_tb;
       if (timing_delay > 0) timing_delay <= timing_delay - 1;
       if (coef_valid && coef_ready) begin
         consumer_wait <= BLOCK_CYCLES - 1;
-        if (coef_info.new_timing) timing_delay <= 20;
+        if (coef_info.new_timing) timing_delay <= 1 + $urandom() % 150;
         if (coef_data !== expected_coef[taken] || coef_info.mode !== expected_mode[taken]
             || coef_info.qp !== expected_qp[taken] || coef_info.block_column !== expected_column[taken]
             || coef_info.picture_first !== expected_first[taken]) begin
@@ -244,6 +244,26 @@ module vdec_front_tb;
         end
         pictures_done <= pictures_done + 1;
       end
+    end
+  end
+
+  // A set is applied only after the previous set's timing has been taken
+  int applied;
+  int timings_taken;
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      applied <= 0;
+      timings_taken <= 0;
+    end else begin
+      if (pending_apply) begin
+        applied <= applied + 1;
+        if (applied != timings_taken) begin
+          errors++;
+          $display("ERROR set applied before the timing of the previous one was taken");
+        end
+      end
+      if (timing_taken) timings_taken <= timings_taken + 1;
     end
   end
 
