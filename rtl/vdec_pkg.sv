@@ -2,7 +2,7 @@
 
 package vdec_pkg;
 
-  localparam int LANES = 6;
+  localparam int LANES = 4;
 
   // CONFIGURATION SETS
   typedef struct packed {
