@@ -27,19 +27,14 @@ case $unit in
   vdec_color)        sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_color) ; kit=(cells) ;;
   vdec_back)         sources=(vdec_pkg vdec_clock_gate vdec_prefix_adder vdec_sram vdec_lane vdec_transform vdec_linebuf vdec_recon vdec_color) ; kit=(cells sram) ; vectors=back_vectors ;;
   vdec_front)        sources=(vdec_pkg vdec_clock_gate vdec_sram vdec_prefix_adder vdec_rx vdec_bitbuf vdec_ssd vdec_bufmodel vdec_parser) ; kit=(cells sram) ;;
+  vdec_status)       sources=(vdec_pkg vdec_clock_gate vdec_status) ; kit=(cells) ;;
+  vdec_reorder)      sources=(vdec_pkg vdec_clock_gate vdec_sram vdec_sync vdec_reset_sync vdec_flush vdec_reorder_write vdec_reorder_read vdec_reorder vdec_vout) ; kit=(cells sram) ;;
   *) echo "FAIL unknown unit $unit" ; exit 1 ;;
 esac
 
-# The wrappers name their instance "cell", a Verilog keyword, so the benches
-# read copies with the instance renamed.
 files=()
 for name in "${sources[@]}"; do
-  case $name in
-    vdec_clock_gate|vdec_clock_mux)
-      sed 's/^\( *sky130_fd_sc_hd__[a-z0-9_]*\) cell (/\1 u_cell (/' "$repo/rtl/$name.sv" > "$work/$name.sv"
-      files+=("$work/$name.sv") ;;
-    *) files+=("$repo/rtl/$name.sv") ;;
-  esac
+  files+=("$repo/rtl/$name.sv")
 done
 files+=("$repo/tb/unit/${unit}_tb.sv")
 
