@@ -1,8 +1,6 @@
 // Compressed-video decoder with a core clock pipeline and a pixel clock video output.
 
-module vdec
-  import vdec_pkg::*;
-#(
+module vdec #(
   parameter int LANES = vdec_pkg::LANES
 ) (
   input  logic        clk_core,
@@ -55,16 +53,16 @@ module vdec
   assign scan_out = '0;
 
   // RECEIVER
-  logic           write_valid;
-  logic [31:0]    write_data;
-  logic [10:0]    write_address;
-  logic           bitbuf_full;
-  logic           pending_valid;
-  logic [10:0]    pending_tag;
-  decode_config_t pending_decode;
-  video_timing_t  pending_timing;
-  logic           pending_apply;
-  logic           stream_error;
+  logic                     write_valid;
+  logic [31:0]              write_data;
+  logic [10:0]              write_address;
+  logic                     bitbuf_full;
+  logic                     pending_valid;
+  logic [10:0]              pending_tag;
+  vdec_pkg::decode_config_t pending_decode;
+  vdec_pkg::video_timing_t  pending_timing;
+  logic                     pending_apply;
+  logic                     stream_error;
 
   vdec_rx u_rx (
     .clock          (clk_core),
@@ -124,12 +122,12 @@ module vdec
   logic [2:0]                 block_qp;
   logic                       buffer_underflow;
   logic                       buffer_overflow;
-  decode_config_t             active_decode;
+  vdec_pkg::decode_config_t   active_decode;
   logic                       coef_valid;
   logic                       coef_ready;
   logic [2:0][1:0][7:0][11:0] coef_data;
-  block_info_t                coef_info;
-  video_timing_t              timing;
+  vdec_pkg::block_info_t      coef_info;
+  vdec_pkg::video_timing_t    timing;
   logic                       timing_taken;
   logic                       picture_done;
   logic [4:0]                 picture_flags;
@@ -263,7 +261,7 @@ module vdec
   logic                       residual_valid;
   logic                       residual_ready;
   logic [2:0][1:0][7:0][11:0] residual_data;
-  block_info_t                residual_info;
+  vdec_pkg::block_info_t      residual_info;
 
   vdec_transform #(
     .LANES (LANES)
@@ -291,7 +289,7 @@ module vdec
   logic                  pixel_block_valid;
   logic                  pixel_block_ready;
   logic [1:0][7:0][31:0] pixel_block_data;
-  block_info_t           pixel_block_info;
+  vdec_pkg::block_info_t pixel_block_info;
 
   vdec_recon u_recon (
     .clock                (clk_core),
@@ -327,7 +325,7 @@ module vdec
   logic                  rgb_valid;
   logic                  rgb_ready;
   logic [1:0][7:0][29:0] rgb_data;
-  block_info_t           rgb_info;
+  vdec_pkg::block_info_t rgb_info;
 
   vdec_color u_color (
     .clock       (clk_core),
@@ -344,18 +342,18 @@ module vdec
   );
 
   // REORDER QUEUE
-  logic          display_underflow;
-  logic          pixel_clear;
-  logic          update_valid;
-  video_timing_t update_timing;
-  logic          update_accept;
-  logic          picture_ready;
-  logic          picture_pending;
-  logic          picture_new_timing;
-  logic          pixel_request;
-  logic          pixel_line_last;
-  logic          pixel_valid;
-  logic [59:0]   pixel_data;
+  logic                    display_underflow;
+  logic                    pixel_clear;
+  logic                    update_valid;
+  vdec_pkg::video_timing_t update_timing;
+  logic                    update_accept;
+  logic                    picture_ready;
+  logic                    picture_pending;
+  logic                    picture_new_timing;
+  logic                    pixel_request;
+  logic                    pixel_line_last;
+  logic                    pixel_valid;
+  logic [59:0]             pixel_data;
 
   vdec_reorder u_reorder (
     .clock              (clk_core),

@@ -291,7 +291,9 @@ module vdec_reorder_read (
 
   // RETURN FIFO
   // Eight entries written here and read by the core, which qualifies them
-  // with the synchronized write pointer.
+  // with the synchronized write pointer. The gates also open during reset, so
+  // that a simulator that starts with the reset already low still clocks the
+  // reset value in.
   logic [3:0] write_pointer;
   logic [3:0] write_pointer_next;
   logic       returning;
@@ -317,7 +319,7 @@ module vdec_reorder_read (
 
     vdec_clock_gate u_gate (
       .clock       (clock),
-      .enable      (returning & (write_pointer[2:0] == 3'(entry))),
+      .enable      ((returning & (write_pointer[2:0] == 3'(entry))) | ~reset_n),
       .test_enable (scan_enable),
       .gated_clock (entry_clock)
     );

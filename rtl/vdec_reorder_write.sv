@@ -236,9 +236,11 @@ module vdec_reorder_write
   // until the acknowledge, and a core reset only lowers the request.
   logic timing_clock;
 
+  // The gate also opens during reset, so that a simulator that starts with the
+  // reset already low still clocks the reset value in.
   vdec_clock_gate u_timing_gate (
     .clock       (clock),
-    .enable      (latch_timing),
+    .enable      (latch_timing | ~reset_n),
     .test_enable (scan_enable),
     .gated_clock (timing_clock)
   );

@@ -127,7 +127,9 @@ module vdec_status (
     logic        entry_clock;
     logic [31:0] next_word;
 
-    assign load = pop | picture_slot[index] | underflow_slot[index];
+    // The gate also opens during reset, so that a simulator that starts with
+    // the reset already low still clocks the reset value in.
+    assign load = pop | picture_slot[index] | underflow_slot[index] | ~reset_n;
 
     if (index == 3) begin : g_last
       assign next_word = picture_slot[index] ? picture_word : underflow_word;

@@ -35,9 +35,11 @@ module vdec_vout
   logic          apply;
   logic          timing_clock;
 
+  // The gate also opens during reset, so that a simulator that starts with the
+  // reset already low still clocks the reset value in.
   vdec_clock_gate u_timing_gate (
     .clock       (clock),
-    .enable      (apply),
+    .enable      (apply | ~reset_n),
     .test_enable (scan_enable),
     .gated_clock (timing_clock)
   );

@@ -10,8 +10,8 @@ module vdec_reorder_tb;
   logic pixel_clock = 1'b0;
   logic reset_n;
   logic pixel_reset_n;
-  logic raw_reset_n = 1'b1;
-  logic raw_pixel_reset_n = 1'b1;
+  logic raw_reset_n = 1'b0;
+  logic raw_pixel_reset_n = 1'b0;
   real  pixel_half = 11.338;
 
   always #6.6665 clock = ~clock;
@@ -331,10 +331,7 @@ module vdec_reorder_tb;
   end
 
   // SCENARIOS
-  // The resets fall after the synchronizers have come out of their initial
-  // state, so that registers behind clock gates see the reset edge.
   task automatic reset_all();
-    repeat (4) @(posedge pixel_clock);
     raw_reset_n = 1'b0;
     raw_pixel_reset_n = 1'b0;
     #300;
@@ -518,6 +515,20 @@ module vdec_reorder_tb;
 
   initial begin
     reset_all();
+
+    // RESET TIMING
+    // Blank frames right after reset run on the reset values, 1,000 clocks a line
+    @(posedge pix_hsync);
+    @(posedge pix_hsync);
+    period_errors = 0;
+    expected_period = 1000;
+    #100000;
+    expected_period = 0;
+    if (period_errors != 0) begin
+      $display("FAIL %0d lines of the wrong length after reset", period_errors);
+      errors++;
+    end
+    #1;
 
     // FULL WIDTH AT EACH LANE COUNT
     test_full_width(8, 0);
