@@ -520,6 +520,14 @@ module vdec_tb;
   int     frame_entry = -1;
   int     frame_pairs = 0;
   bit     frame_core_reset = 1'b0;
+  int     frame_cut_clock = -1;
+  bit     tail_pending = 1'b0;            // a restarted frame waits for the next frame's timing
+  int     tail_picture = 0;
+  longint tail_length = 0;
+  int     tail_from = 0;
+  int     tail_edges [$];
+  int     restarts_checked = 0;
+  int     frame_release_clock = -1;
   bit     frame_hsync_first = 1'b0;
   bit     frame_vsync_first = 1'b0;
   int     frame_edges [$];
@@ -537,7 +545,9 @@ module vdec_tb;
   int     cut_frames = 0;
   int     picture_frames = 0;
 
-  function automatic void check_frame_timing(input int m, input longint length);
+  // A frame cut by a flush is blank from the cut on, and an update may then restart the timing.
+  // restart_from is the first clock of the frame at which that is accepted, or -1.
+  function automatic void check_frame_timing(input int m, input longint length, input int restart_from);
     int width;
     int height;
     int line_clocks;
@@ -546,6 +556,8 @@ module vdec_tb;
     int expected [$];
     int base;
     int position;
+    int moment;
+    bit restarted;
 
     width = pic_width[m] / 2;
     height = pic_height[m];
@@ -553,8 +565,6 @@ module vdec_tb;
     lines = height + pic_v_front[m] + pic_v_sync[m] + pic_v_back[m];
     sync_pol = pic_sync_pol[m];
 
-    if (length != longint'(line_clocks) * lines)
-      fail($sformatf("frame of picture %0d lasts %0d pixel clocks, expected %0d lines of %0d", m, length, lines, line_clocks));
     if (frame_hsync_first != !sync_pol[0] || frame_vsync_first != !sync_pol[1])
       fail($sformatf("frame of picture %0d starts with hsync %0d vsync %0d, polarity %0d", m, frame_hsync_first, frame_vsync_first, sync_pol));
 
@@ -571,13 +581,100 @@ module vdec_tb;
       expected.push_back(position * 8 + EDGE_HSYNC * 2 + !sync_pol[0]);
     end
 
+    restarted = 1'b0;
     for (int i = 0; i < expected.size() || i < frame_edges.size(); i++) begin
       if (i >= expected.size() || i >= frame_edges.size() || expected[i] != frame_edges[i]) begin
+        moment = i < frame_edges.size() ? frame_edges[i] / 8 : int'(length);
+        if (i < expected.size() && expected[i] / 8 < moment) moment = expected[i] / 8;
+        if (restart_from >= 0 && moment >= restart_from) begin
+          restarted = 1'b1;
+          tail_pending = 1'b1;
+          tail_picture = m;
+          tail_length = length;
+          tail_from = restart_from;
+          tail_edges = frame_edges;
+          break;
+        end
         fail($sformatf("frame of picture %0d: %s", m,
              i >= frame_edges.size() ? $sformatf("missing %s going %0d at clock %0d", edge_name(expected[i]), expected[i] % 2, expected[i] / 8) :
              i >= expected.size() ? $sformatf("extra %s going %0d at clock %0d", edge_name(frame_edges[i]), frame_edges[i] % 2, frame_edges[i] / 8) :
              $sformatf("%s going %0d at clock %0d, expected %s going %0d at clock %0d",
                        edge_name(frame_edges[i]), frame_edges[i] % 2, frame_edges[i] / 8,
+                       edge_name(expected[i]), expected[i] % 2, expected[i] / 8)));
+        break;
+      end
+    end
+    if (!restarted && length != longint'(line_clocks) * lines)
+      fail($sformatf("frame of picture %0d lasts %0d pixel clocks, expected %0d lines of %0d", m, length, lines, line_clocks));
+  endfunction
+
+  function automatic bit level_at(input int m, input int clock, input int signal);
+    int line_clocks;
+    int line;
+    int position;
+    line_clocks = pic_width[m] / 2 + pic_h_front[m] + pic_h_sync[m] + pic_h_back[m];
+    line = clock / line_clocks;
+    position = clock % line_clocks;
+    case (signal)
+      EDGE_DE: return line < pic_height[m] && position < pic_width[m] / 2;
+      EDGE_HSYNC: return (position >= pic_width[m] / 2 + pic_h_front[m] &&
+                          position < pic_width[m] / 2 + pic_h_front[m] + pic_h_sync[m]) == pic_sync_pol[m][0];
+      default: return (line >= pic_height[m] + pic_v_front[m] &&
+                       line < pic_height[m] + pic_v_front[m] + pic_v_sync[m]) == pic_sync_pol[m][1];
+    endcase
+  endfunction
+
+  // A restart puts the timing at the first line of the vertical front porch of the new timing
+  // (that of picture m, shown next), so the restarted frame must end exactly that many blank lines
+  // after the restart, and follow the old timing up to it.
+  function automatic void check_restart(input int m);
+    int line_clocks;
+    int blank_lines;
+    int restart;
+    int expected [$];
+    bit level;
+    int base;
+
+    tail_pending = 1'b0;
+    restarts_checked++;
+    line_clocks = pic_width[m] / 2 + pic_h_front[m] + pic_h_sync[m] + pic_h_back[m];
+    blank_lines = pic_v_front[m] + pic_v_sync[m] + pic_v_back[m];
+    restart = int'(tail_length) - blank_lines * line_clocks;
+    if (restart < tail_from) begin
+      fail($sformatf("frame of picture %0d ends %0d pixel clocks after it was cut, which is no restart to the %0d blank lines of picture %0d",
+                     tail_picture, int'(tail_length) - tail_from, blank_lines, m));
+      return;
+    end
+
+    // OLD TIMING UP TO THE RESTART
+    for (int clock = 1; clock < restart; clock++)
+      for (int signal = 0; signal < 3; signal++) begin
+        level = level_at(tail_picture, clock, signal);
+        if (level != level_at(tail_picture, clock - 1, signal)) expected.push_back(clock * 8 + signal * 2 + level);
+      end
+
+    // NEW TIMING FROM THE RESTART
+    for (int signal = 0; signal < 3; signal++) begin
+      level = signal == EDGE_DE ? 1'b0 : !pic_sync_pol[m][signal - 1];
+      if (restart == 0 || level != level_at(tail_picture, restart - 1, signal)) expected.push_back(restart * 8 + signal * 2 + level);
+    end
+    for (int line = 0; line < blank_lines; line++) begin
+      base = restart + line * line_clocks;
+      if (line == pic_v_front[m]) expected.push_back(base * 8 + EDGE_VSYNC * 2 + pic_sync_pol[m][1]);
+      if (line == pic_v_front[m] + pic_v_sync[m]) expected.push_back(base * 8 + EDGE_VSYNC * 2 + !pic_sync_pol[m][1]);
+      base += pic_width[m] / 2 + pic_h_front[m];
+      expected.push_back(base * 8 + EDGE_HSYNC * 2 + pic_sync_pol[m][0]);
+      base += pic_h_sync[m];
+      expected.push_back(base * 8 + EDGE_HSYNC * 2 + !pic_sync_pol[m][0]);
+    end
+
+    for (int i = 0; i < expected.size() || i < tail_edges.size(); i++) begin
+      if (i >= expected.size() || i >= tail_edges.size() || expected[i] != tail_edges[i]) begin
+        fail($sformatf("frame of picture %0d, restarted at clock %0d for picture %0d: %s", tail_picture, restart, m,
+             i >= tail_edges.size() ? $sformatf("missing %s going %0d at clock %0d", edge_name(expected[i]), expected[i] % 2, expected[i] / 8) :
+             i >= expected.size() ? $sformatf("extra %s going %0d at clock %0d", edge_name(tail_edges[i]), tail_edges[i] % 2, tail_edges[i] / 8) :
+             $sformatf("%s going %0d at clock %0d, expected %s going %0d at clock %0d",
+                       edge_name(tail_edges[i]), tail_edges[i] % 2, tail_edges[i] / 8,
                        edge_name(expected[i]), expected[i] % 2, expected[i] / 8)));
         break;
       end
@@ -594,6 +691,12 @@ module vdec_tb;
 
   function automatic void close_frame(input longint length);
     int m;
+    int restart;
+
+    // A blank frame after a restart tells nothing about the new timing.
+    if (tail_pending && frame_kind == FRAME_BLANK) tail_pending = 1'b0;
+    if (tail_pending && frame_entry >= 0) check_restart(entry_meta[frame_entry]);
+
     case (frame_kind)
       FRAME_BLANK: blank_frames++;
       FRAME_SHOW: begin
@@ -604,7 +707,7 @@ module vdec_tb;
         end else begin
           shown_pictures++;
         end
-        check_frame_timing(m, length);
+        check_frame_timing(m, length, -1);
         if (frame_entry + 1 > display_next) display_next = frame_entry + 1;
         display_skip = 1'b0;
       end
@@ -612,13 +715,16 @@ module vdec_tb;
         m = entry_meta[frame_entry];
         picture_frames++;
         cut_frames++;
-        check_frame_timing(m, length);
+        if (!frame_core_reset) restart = frame_cut_clock;
+        else if (frame_release_clock >= 0) restart = frame_release_clock > frame_cut_clock ? frame_release_clock : frame_cut_clock;
+        else restart = -1;
+        check_frame_timing(m, length, restart);
         if (frame_entry + 1 > display_next) display_next = frame_entry + 1;
         display_skip = !frame_core_reset;
         display_bound = cut_bound;
       end
       default: begin
-        if (frame_entry >= 0) check_frame_timing(entry_meta[frame_entry], length);
+        if (frame_entry >= 0) check_frame_timing(entry_meta[frame_entry], length, -1);
         if (frame_entry + 1 > display_next) display_next = frame_entry + 1;
       end
     endcase
@@ -626,6 +732,7 @@ module vdec_tb;
   endfunction
 
   function automatic void abort_frame();
+    tail_pending = 1'b0;
     if (in_frame && frame_kind != FRAME_BLANK && frame_entry + 1 > display_next) display_next = frame_entry + 1;
     in_frame = 1'b0;
     if (rst_core_n) begin
@@ -680,6 +787,7 @@ module vdec_tb;
           if (pair == expected) begin
           end else if (pair == '0) begin
             frame_kind = FRAME_CUT;
+            frame_cut_clock = int'(pixel_clock - frame_start);
             cut_bound = link_in_flight() + 1;
             if (!underflow_allowed && !frame_core_reset)
               fail($sformatf("picture %0d is cut at line %0d, pixel %0d (display underflow)", m,
@@ -732,6 +840,8 @@ module vdec_tb;
         frame_entry = -1;
         frame_pairs = 0;
         frame_core_reset = !rst_core_n;
+        frame_cut_clock = -1;
+        frame_release_clock = -1;
         frame_hsync_first = pix_hsync;
         frame_vsync_first = pix_vsync;
         frame_edges.delete();
@@ -773,6 +883,7 @@ module vdec_tb;
   endfunction
 
   function automatic void core_reset_end();
+    if (in_frame && frame_core_reset) frame_release_clock = int'(pixel_clock - frame_start);
     link_enabled = 1'b1;
     status_enabled = 1'b1;
     release_watch = link_has_word();
@@ -1069,8 +1180,8 @@ module vdec_tb;
     wait_core_cycles(100);
 
     final_checks();
-    $display("pictures sent %0d, shown %0d, picture frames %0d, blank frames %0d, cut frames %0d",
-             entry_count, shown_pictures, picture_frames, blank_frames, cut_frames);
+    $display("pictures sent %0d, shown %0d, picture frames %0d, blank frames %0d, cut frames %0d, timing restarts %0d",
+             entry_count, shown_pictures, picture_frames, blank_frames, cut_frames, restarts_checked);
     $display("status words %0d, underflow words %0d, lost-word flags %0d, stream error flags %0d, core resets %0d, pixel resets %0d",
              status_words, underflow_words, lost_words, stream_error_pictures, core_resets, pixel_resets);
     if (failures == 0) $display("BENCH PASS");
