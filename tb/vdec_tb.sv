@@ -287,8 +287,9 @@ module vdec_tb;
   int  open_picture = -1;
 
   // RESTART OF THE LINK
-  // A replayed packet holds every known register write that precedes the picture, so the
-  // picture decodes from the reset values exactly as it did in the stream.
+  // In the reset case the link goes back to the picture's own configuration header. Elsewhere it
+  // sends one packet with every known register write that precedes the picture, so the picture
+  // decodes from the reset values exactly as it did in the stream.
   function automatic void push_replay(input int m);
     int writes;
     if (restart_points) begin
@@ -984,7 +985,6 @@ module vdec_tb;
 
   // RUNS
   real  limit_ns = 0.0;
-  int   pause_picture = -1;
 
   task automatic choose_run();
     case (test_name)
@@ -1089,7 +1089,6 @@ module vdec_tb;
     largest = 0;
     for (int m = 0; m + 1 < picture_count; m++)
       if (pic_width[m] * pic_height[m] >= pic_width[largest] * pic_height[largest]) largest = m;
-    pause_picture = largest;
     link_pause_word = pic_first_word[largest] + pic_words[largest] / 2;
     link_pause_hold = 1'b1;
     while (!(cursor == link_pause_word && cut_frames > 0 && underflow_words > 0)) @(posedge clk_core);
