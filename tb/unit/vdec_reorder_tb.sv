@@ -278,6 +278,12 @@ module vdec_reorder_tb;
         $display("FAIL data %h after a frame was cut, %0t", pix_data, $time);
         errors++;
       end else if (!frame_cut) begin
+        // Sync outputs rest at their inactive level while data is enabled
+        if (pix_hsync !== ~picture_timing[frame_picture].sync_pol[0]
+            || pix_vsync !== ~picture_timing[frame_picture].sync_pol[1]) begin
+          $display("FAIL sync levels %b %b in picture %0d", pix_hsync, pix_vsync, frame_picture);
+          errors++;
+        end
         if (first != pixel_value(frame_picture, frame_line, 2 * frame_pair)
             || second != pixel_value(frame_picture, frame_line, 2 * frame_pair + 1)) begin
           $display("FAIL picture %0d line %0d pair %0d: %h, expected %h %h at %0t", frame_picture, frame_line,
