@@ -38,7 +38,7 @@ endef
 # the first THREADS cores allowed to make; give runs side by side their own CPU_SET
 CPU_SET ?= $(shell python3 -c 'import os; cpus = sorted(os.sched_getaffinity(0)); print(",".join(map(str, cpus[:$(THREADS)])))')
 
-.PHONY: FORCE grade synth floorplan place ci-place check-floorplan test-floorplan clean-flow
+.PHONY: FORCE grade synth floorplan place ci-place check-floorplan test-floorplan test-constraints test-flow clean-flow
 
 # GRADE SET-UP
 $(FLOW_DIR)/grade.sum: scripts/grade_setup.tcl FORCE
@@ -106,6 +106,12 @@ check-floorplan: $(FLOW_DIR)/08_detail_place.odb
 test-floorplan: $(FLOW_DIR)/08_detail_place.odb
 	cd $(VDEC_ROOT) && GRADE_DIR=$(GRADE_DIR) bash tests/floorplan/rotated_macro.sh \
 	  $(FLOW_ABS)/08_detail_place.odb $(FLOW_ABS)/tests/floorplan
+
+test-constraints: $(FLOW_DIR)/01_synth.v $(FLOW_DIR)/grade/grade.tcl
+	cd $(VDEC_ROOT) && $(STAGE_ENV) bash tests/constraints/unmatched_name.sh \
+	  $(FLOW_ABS)/01_synth.v $(FLOW_ABS)/tests/constraints
+
+test-flow: test-floorplan test-constraints
 
 # Every stage stops on its own checks (SDC names, check_setup, supplies, placement), so
 # the CI target is the placed database with its picture. Global placement keeps its

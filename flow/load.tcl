@@ -32,8 +32,15 @@ proc load_design {input} {
 # While the SDC is read, a name that matches nothing is an error, not a warning.
 set strict_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 
-proc constrain {} {
-  global platform_dir signal_layers clock_layers strict_queries
+proc constrain {{sdc constraints/vdec.sdc}} {
+  global platform_dir signal_layers clock_layers strict_queries dont_use_cells
+
+  # Probe cells carry met5 pins and the lpflow cells belong to power domains, so repair
+  # must never take them as buffers.
+  foreach pattern $dont_use_cells {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+
   foreach command $strict_queries {
     rename ::$command ::loose_$command
     proc ::$command {args} [format {
@@ -42,7 +49,7 @@ proc constrain {} {
       return $found
     } $command]
   }
-  set failed [catch {read_sdc constraints/vdec.sdc} message]
+  set failed [catch {read_sdc $sdc} message]
   foreach command $strict_queries {
     rename ::$command {}
     rename ::loose_$command ::$command
@@ -53,6 +60,7 @@ proc constrain {} {
   set ::env(MAX_ROUTING_LAYER) [lindex [split $signal_layers -] 1]
   set ::env(MIN_CLK_ROUTING_LAYER) [lindex [split $clock_layers -] 0]
   source $platform_dir/setRC.tcl
+  sta::set_analysis_type_cmd on_chip_variation
 }
 
 proc save_stage {name} {

@@ -53,6 +53,10 @@ set met5_pitch 27.2
 
 # PLACEMENT
 set place_density 0.60
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+}
 set padded_masters {sky130_fd_sc_hd__conb_1}
 
 # ROUTING
