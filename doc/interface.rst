@@ -210,7 +210,7 @@ value below after a core reset.
    * - 0x00
      - ``PIC_WIDTH``
      - 12
-     - 8 to 2,048, even
+     - 8 to 1,920, even
      - 1,920
    * - 0x01
      - ``PIC_HEIGHT``

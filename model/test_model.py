@@ -129,9 +129,9 @@ class SpecificationValues(unittest.TestCase):
         self.assertEqual(receiver.buffer, [1, 2, 3, 0, 4, 0])
         self.assertEqual([entry.tag for entry in receiver.sets], [4, 6])
         first = receiver.sets[0].registers
-        self.assertEqual((first["PIC_WIDTH"], first["PIC_HEIGHT"]), (2048, 4))
+        self.assertEqual((first["PIC_WIDTH"], first["PIC_HEIGHT"]), (1920, 4))
         self.assertEqual(receiver.sets[1].registers["BLOCK_BITS"], 1023)
-        self.assertEqual(receiver.sets[1].registers["PIC_WIDTH"], 2048)
+        self.assertEqual(receiver.sets[1].registers["PIC_WIDTH"], 1920)
         self.assertEqual([kind for _, kind in receiver.stream_errors],
                          ["alignment word", "register 0x2a", "packet type 0x55", "alignment word"])
         self.assertEqual(Receiver([0x01000001, 0x00000CCD]).sets[0].registers["PIC_WIDTH"], 2048)

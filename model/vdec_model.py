@@ -20,7 +20,7 @@ PADDING_BITS = (0, 8, 16, 32)
 
 # address: name, width, lowest, highest, value after reset
 REGISTERS = {
-    0x00: ("PIC_WIDTH", 12, 8, 2048, 1920),
+    0x00: ("PIC_WIDTH", 12, 8, 1920, 1920),
     0x01: ("PIC_HEIGHT", 11, 2, 1024, 720),
     0x02: ("BLOCK_BITS", 10, 16, 1023, 128),
     0x03: ("RC_INIT", 16, 0, 65535, 4096),

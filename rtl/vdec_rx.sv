@@ -160,7 +160,7 @@ module vdec_rx
   // Values are cut to the register width and then limited to the range
   function automatic logic [11:0] limit_width(logic [11:0] data);
     logic [11:0] limited;
-    limited = (data < 12'd8) ? 12'd8 : (data > 12'd2048) ? 12'd2048 : data;
+    limited = (data < 12'd8) ? 12'd8 : (data > 12'd1920) ? 12'd1920 : data;
     return {limited[11:1], 1'b0};
   endfunction
 

@@ -146,11 +146,11 @@ module vdec_rx_tb;
 
     // MERGE AT THE SAME TAG
     send(32'h0100_0003);
-    send(32'h0000_0FFF);          // 4095 -> 2048
+    send(32'h0000_0FFF);          // 4095 -> 1920
     send(32'h0100_0000);          // 0 -> 2
     send(32'h0400_9000);          // RC_SIZE 36864, RC_INIT stays 256
     @(posedge clock);
-    check("width high", pending_decode.width, 2048);
+    check("width high", pending_decode.width, 1920);
     check("height low", pending_decode.height, 2);
     check("rc init after merge", pending_decode.rc_init, 256);
     check("tag after merge", pending_tag, 0);
