@@ -188,7 +188,8 @@ that breaks it would do.
 What is not covered yet
 -----------------------
 
-The bench runs at the package value of LANES only, so R1 is not yet run at
-four and eight lanes. None of the runs named above has passed on the RTL yet,
-and the placed shifter report for R6 and the sign-off checks for R2, R5, R7,
-R8 and S5 wait for the first placement and the first full run.
+The bench runs at the lane count that the package sets (four) only, so R1 is
+not yet run at six and eight lanes. The bench runs named above now pass on the
+RTL, and have not yet passed in CI. The placed
+shifter report for R6 and the sign-off checks for R2, R5, R7, R8 and S5 wait
+for the first placement record and the first full run.

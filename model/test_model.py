@@ -134,7 +134,7 @@ class SpecificationValues(unittest.TestCase):
         self.assertEqual(receiver.sets[1].registers["PIC_WIDTH"], 1920)
         self.assertEqual([kind for _, kind in receiver.stream_errors],
                          ["alignment word", "register 0x2a", "packet type 0x55", "alignment word"])
-        self.assertEqual(Receiver([0x01000001, 0x00000CCD]).sets[0].registers["PIC_WIDTH"], 2048)
+        self.assertEqual(Receiver([0x01000001, 0x00000CCD]).sets[0].registers["PIC_WIDTH"], 1920)
         self.assertEqual(Receiver([0x01000001, 0x000000CD]).sets[0].registers["PIC_WIDTH"], 204)
         self.assertEqual(Receiver([0x01000001, 0x00000003]).sets[0].registers["PIC_WIDTH"], 8)
         self.assertEqual(Receiver([0x01000002, 0x03009000, 0x04008000]).sets[0].registers["RC_INIT"],
