@@ -153,6 +153,68 @@ module vdec_tb;
     return {picture_mem[base + 1][29:0], picture_mem[base][29:0]};
   endfunction
 
+  // LIMITS CASE
+  // All-zero compressed data decodes, by the rules of the specification, to blocks of left
+  // prediction with no residual: every pixel is Y 512 and Co, Cg 0, which is RGB 512, 512, 512.
+  // Its length follows from the mux word order with a 6-bit field and 1-bit groups.
+  function automatic int zero_picture_words(input int width, input int height);
+    int level [4];
+    int requests;
+    requests = 0;
+    for (int s = 0; s < 4; s++) level[s] = 0;
+    for (int block = 0; block < (width + 7) / 8 * height / 2; block++) begin
+      for (int step = 0; step < 4; step++) begin
+        for (int s = 0; s < 4; s++) begin
+          while (level[s] < 128) begin
+            requests++;
+            level[s] += 64;
+          end
+        end
+        if (step == 0) level[0] -= 6;
+        for (int s = 1; s < 4; s++) level[s] -= 1;
+      end
+    end
+    return 2 * requests;
+  endfunction
+
+  // Register writes out of range or wider than the register, with the values they must become.
+  // Widths of 2,048 outrun the queue's lead, so that picture may underflow.
+  task automatic build_limits_case();
+    int writes [3][$];
+    int settings [3][9];
+    int index;
+    int pixels;
+    int words;
+
+    writes[0] = '{32'h00_00_0fff, 32'h01_00_0000, 32'h02_00_0000, 32'h03_00_0000, 32'h04_00_03e8, 32'h05_00_000f,
+                  32'h20_00_0000, 32'h21_00_01ff, 32'h22_00_0001, 32'h23_00_0000, 32'h24_00_0001, 32'h25_00_0001,
+                  32'h26_00_0006};
+    settings[0] = '{2048, 2, 1, 255, 1, 1, 1, 1, 2};
+    writes[1] = '{32'h00_00_0002, 32'h01_00_0004, 32'h21_00_0002, 32'h23_00_012c, 32'h26_00_0001};
+    settings[1] = '{8, 4, 1, 2, 1, 44, 1, 1, 1};
+    writes[2] = '{32'h00_00_0030, 32'h01_00_0002, 32'h23_00_0001, 32'h26_00_ff03};
+    settings[2] = '{48, 2, 1, 2, 1, 1, 1, 1, 3};
+
+    index = 0;
+    pixels = 0;
+    meta_mem[0] = 3;
+    meta_mem[1] = 0;
+    for (int m = 0; m < 3; m++) begin
+      stream_mem[index++] = {1'b0, 8'h01, 8'h00, 16'(writes[m].size())};
+      foreach (writes[m][i]) stream_mem[index++] = {1'b0, 32'(writes[m][i])};
+      words = zero_picture_words(settings[m][0], settings[m][1]);
+      stream_mem[index++] = {1'b0, 8'h02, 8'h00, 16'(words)};
+      meta_mem[2 + 12 * m] = settings[m][0];
+      meta_mem[3 + 12 * m] = settings[m][1];
+      meta_mem[4 + 12 * m] = 'h10;
+      for (int k = 0; k < 7; k++) meta_mem[5 + 12 * m + k] = settings[m][2 + k];
+      meta_mem[12 + 12 * m] = index;
+      meta_mem[13 + 12 * m] = words;
+      for (int i = 0; i < words; i++) stream_mem[index++] = {1'b0, 32'h0};
+      for (int i = 0; i < settings[m][0] * settings[m][1]; i++) picture_mem[pixels++] = {1'b0, 2'b00, 10'd512, 10'd512, 10'd512};
+    end
+  endtask
+
   task automatic load_case();
     string folder;
     int index;
@@ -164,9 +226,13 @@ module vdec_tb;
     for (int i = 0; i < STREAM_WORDS; i++) stream_mem[i] = {1'b1, 32'h0};
     for (int i = 0; i < PICTURE_PIXELS; i++) picture_mem[i] = {1'b1, 32'h0};
     for (int i = 0; i < META_WORDS; i++) meta_mem[i] = 32'hffff_ffff;
-    $readmemh({folder, "stream.hex"}, stream_mem);
-    $readmemh({folder, "pictures.hex"}, picture_mem);
-    $readmemh({folder, "meta.hex"}, meta_mem);
+    if (case_name == "limits") begin
+      build_limits_case();
+    end else begin
+      $readmemh({folder, "stream.hex"}, stream_mem);
+      $readmemh({folder, "pictures.hex"}, picture_mem);
+      $readmemh({folder, "meta.hex"}, meta_mem);
+    end
 
     while (stream_length < STREAM_WORDS && !stream_mem[stream_length][32]) stream_length++;
     while (pixel_total < PICTURE_PIXELS && !picture_mem[pixel_total][32]) pixel_total++;
@@ -981,6 +1047,8 @@ module vdec_tb;
     $display("throughput: pictures %0d and %0d done %0d core cycles apart, %0d blocks", entry_meta[chosen], m, cycles, blocks);
     $display("FIGURE cycles_per_block %0.3f", per_block);
     $display("FIGURE lanes %0d", vdec_pkg::LANES);
+    if (per_block > 48.0 / real'(vdec_pkg::LANES))
+      fail($sformatf("%0.3f core cycles a block, the specification allows 48/LANES = %0.3f", per_block, 48.0 / real'(vdec_pkg::LANES)));
   endtask
 
   // RUNS
@@ -993,6 +1061,10 @@ module vdec_tb;
         measure_throughput = 1'b1;
       end
       "config": case_name = "config_change";
+      "limits": begin
+        case_name = "limits";
+        underflow_allowed = 1'b1;
+      end
       "small": case_name = "small";
       "errors": case_name = "errors";
       "underflow": begin
@@ -1084,16 +1156,28 @@ module vdec_tb;
     link_passes = link_pass;
   endtask
 
+  // Two pauses in two pictures give two underflows, so the count is seen to step.
   task automatic run_underflow();
+    int paused [2];
     int largest;
-    largest = 0;
-    for (int m = 0; m + 1 < picture_count; m++)
-      if (pic_width[m] * pic_height[m] >= pic_width[largest] * pic_height[largest]) largest = m;
-    link_pause_word = pic_first_word[largest] + pic_words[largest] / 2;
-    link_pause_hold = 1'b1;
-    while (!(cursor == link_pause_word && cut_frames > 0 && underflow_words > 0)) @(posedge clk_core);
-    wait_core_cycles(200);
-    link_pause_hold = 1'b0;
+    int underflows;
+    paused[0] = -1;
+    for (int pause = 0; pause < 2; pause++) begin
+      largest = paused[0] + 1;
+      for (int m = largest; m + 2 - pause < picture_count; m++)
+        if (pic_width[m] * pic_height[m] >= pic_width[largest] * pic_height[largest]) largest = m;
+      paused[pause] = largest;
+    end
+    for (int pause = 0; pause < 2; pause++) begin
+      underflows = underflow_words;
+      link_pause_word = pic_first_word[paused[pause]] + pic_words[paused[pause]] / 2;
+      link_pause_hold = 1'b1;
+      while (!(cursor == link_pause_word && underflow_words > underflows)) @(posedge clk_core);
+      wait_core_cycles(200);
+      link_pause_hold = 1'b0;
+    end
+    if (underflow_words < 2 || cut_frames < 1)
+      fail($sformatf("two pauses gave %0d DISPLAY_UNDERFLOW words and %0d cut frames", underflow_words, cut_frames));
   endtask
 
   // The long hold fills the status FIFO. Pictures must still be shown meanwhile, because the
