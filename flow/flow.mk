@@ -17,14 +17,13 @@ ORFS_DIR := $(FLOW_ABS)/orfs
 ORFS_RESULTS := $(ORFS_DIR)/results/sky130hd/vdec/base
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/report.tcl constraints/vdec.sdc
-STAGE_ENV = FLOW_DIR=$(FLOW_ABS) GRADE_DIR=$(GRADE_DIR) VDEC_ROOT=$(VDEC_ROOT) THREADS=$(THREADS) \
-  CI_FLOW=$(CI_FLOW)
+STAGE_ENV = FLOW_DIR=$(FLOW_ABS) GRADE_DIR=$(GRADE_DIR) VDEC_ROOT=$(VDEC_ROOT) THREADS=$(THREADS)
 
 # write the hashes of the prerequisites, touching the file only when they change
 define hash_inputs
 	@mkdir -p $(dir $@)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@echo "settings THREADS=$(THREADS) CI_FLOW=$(CI_FLOW) LANES=$(LANES)" >> $@.new
+	@echo "settings THREADS=$(THREADS) LANES=$(LANES)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
