@@ -16,8 +16,8 @@ VIEWS_DIR := build/views
 .PHONY: ci signoff-ci early bench xcheck xcheck-selftest views power-sources signoff signoff-own
 
 # SIGN-OFF CHECKS IN CI
-# Mutants join once the bench passes, coverage at RTL freeze.
-CI_CHECKS ?= lock,design,bench
+# Coverage joins at RTL freeze.
+CI_CHECKS ?= lock,design,bench,mutants
 
 signoff-ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)

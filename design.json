@@ -64,6 +64,7 @@
     "plusargs": [
       "+test=workload",
       "+test=config",
+      "+test=limits",
       "+test=small",
       "+test=errors",
       "+test=underflow",

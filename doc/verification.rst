@@ -87,6 +87,10 @@ fails a run that does not finish. The clock phase between ``clk_core`` and
    * - ``config``
      - config_change
      - Every picture decodes with its own settings across the changes
+   * - ``limits``
+     - built by the bench
+     - Register writes out of range or wider than their register, and the
+       values that they must become, with widths from 8 to 2,048
    * - ``small``
      - small
      - Smallest pictures back to back, and a timing change on the display
@@ -165,7 +169,27 @@ model self-test run in CI too.
 What has run
 ------------
 
-The model self-test passes its 15 tests. The bench and the four-state
-simulation have been run on the RTL as it stands while its units are being
-joined, and neither passes yet. Coverage, mutants, gate simulation, crossings
-and the scan shift simulation have not been run.
+The figures below come from ``signoff run signoff/vdec.toml --only
+lock,design,bench,mutants``, ``make xcheck`` and ``make model-test`` on the RTL
+of commit 311e9ca.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 10 of 11 runs pass, in 6 s of simulation. ``limits`` fails, because its
+       2,048-wide frame ends after 1,920 pixel pairs
+   * - cycles per block
+     - 12 at four lanes, so 48 against the limit of 48
+   * - mutants
+     - 26 of 30 caught (86.7%), and 18 of 20 in control logic (90%)
+   * - four-state simulation
+     - passes, with 4,764 samples over 40 us after reset, and its self-test
+       fails as it must
+   * - model self-test
+     - 15 tests pass
+
+Coverage, gate simulation, crossings and the scan shift simulation have not
+been run.

@@ -14,7 +14,7 @@ The block is not signed off.
 | pixel clock, func | 22.676 ns (44.1 MHz) | not measured yet | |
 | core clock, shift | 40 ns (25 MHz) | not measured yet | |
 | hold at ff, unaged | no negative slack | not measured yet | |
-| cycles per block x lanes | at most 48 | not measured yet | |
+| cycles per block x lanes | at most 48 | 48 (12 cycles at 4 lanes) | `signoff run --only bench`, commit 311e9ca |
 | placed instances | about 37,000 planned, 74,000 at most in the limits | not measured yet | |
 | utilization at RTL freeze | 46% | not measured yet | |
 | maximum transition | 0.75 ns data, 0.40 ns clock | not measured yet | |
@@ -35,10 +35,10 @@ Closed:
 
 Open:
 
-- The RTL is being completed, and the bench has not yet passed on it.
+- The bench passes 10 of its 11 runs. The `limits` run fails, since a 2,048-wide frame ends after 1,920 pixel pairs.
 - The flow reaches detailed placement only, so routing, the hand-off views and a full sign-off run are still to come.
 - The scan shift simulation is not written.
-- Coverage and mutants join CI once the bench passes.
+- Coverage joins CI at RTL freeze. Mutants run in CI and catch 26 of 30 (86.7%).
 
 ## Documents
 
@@ -60,4 +60,4 @@ make views           # GDS, LEF, Liberty, netlist, SPEF and SDC in build/views
 make signoff         # the full sign-off run and the project's own checks
 ```
 
-`make ci` runs the sign-off checks `lock`, `design` and `bench`, the flow through placement with its floorplan check, `signoff run --early` on the placed database, the four-state simulation with its self-test, and the model self-test. It prints one line per step and closes with the count of steps passed and failed.
+`make ci` runs the sign-off checks `lock`, `design`, `bench` and `mutants`, the flow through placement with its floorplan check, `signoff run --early` on the placed database, the four-state simulation with its self-test, and the model self-test. It prints one line per step and closes with the count of steps passed and failed.
