@@ -15,7 +15,7 @@ The block is not signed off.
 | core clock, shift | 40 ns (25 MHz) | not measured yet | |
 | hold at ff, unaged | no negative slack | not measured yet | |
 | cycles per block x lanes | at most 48 | 48 (12 cycles at 4 lanes) | `signoff run --only bench`, commit 311e9ca |
-| placed instances | about 37,000 planned, 74,000 at most in the limits | not measured yet | |
+| placed instances | about 37,000 in the requirements, 74,000 planned in the limits | not measured yet | |
 | utilization at RTL freeze | 46% | not measured yet | |
 | maximum transition | 0.75 ns data, 0.40 ns clock | not measured yet | |
 | skew in each domain | 0.6 ns | not measured yet | |
