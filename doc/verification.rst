@@ -90,7 +90,7 @@ fails a run that does not finish. The clock phase between ``clk_core`` and
    * - ``limits``
      - built by the bench
      - Register writes out of range or wider than their register, and the
-       values that they must become, with widths from 8 to 2,048
+       values that they must become, with widths from 8 to the widest allowed
    * - ``small``
      - small
      - Smallest pictures back to back, and a timing change on the display
@@ -179,8 +179,8 @@ of commit 311e9ca.
    * - check
      - result
    * - bench
-     - 10 of 11 runs pass, in 6 s of simulation. ``limits`` fails, because its
-       2,048-wide frame ends after 1,920 pixel pairs
+     - 10 of 11 runs pass, in 6 s of simulation. ``limits`` fails, because it still
+       expects a width of 2,048, which the interface now limits to 1,920
    * - cycles per block
      - 12 at four lanes, so 48 against the limit of 48
    * - mutants

@@ -35,7 +35,7 @@ Closed:
 
 Open:
 
-- The bench passes 10 of its 11 runs. The `limits` run fails, since a 2,048-wide frame ends after 1,920 pixel pairs.
+- The bench passes 10 of its 11 runs. The `limits` run fails, because it still expects a width of 2,048, which the interface now limits to 1,920.
 - The flow reaches detailed placement only, so routing, the hand-off views and a full sign-off run are still to come.
 - The scan shift simulation is not written.
 - Coverage joins CI at RTL freeze. Mutants run in CI and catch 26 of 30 (86.7%).
