@@ -177,8 +177,7 @@ module vdec_tb;
     return 2 * requests;
   endfunction
 
-  // Register writes out of range or wider than the register, with the values they must become.
-  // Widths of 2,048 outrun the queue's lead, so that picture may underflow.
+  // Register writes out of range, odd or wider than the register, with the values they must become.
   task automatic build_limits_case();
     int writes [3][$];
     int settings [3][9];
@@ -189,10 +188,10 @@ module vdec_tb;
     writes[0] = '{32'h00_00_0fff, 32'h01_00_0000, 32'h02_00_0000, 32'h03_00_0000, 32'h04_00_03e8, 32'h05_00_000f,
                   32'h20_00_0000, 32'h21_00_01ff, 32'h22_00_0001, 32'h23_00_0000, 32'h24_00_0001, 32'h25_00_0001,
                   32'h26_00_0006};
-    settings[0] = '{2048, 2, 1, 255, 1, 1, 1, 1, 2};
-    writes[1] = '{32'h00_00_0002, 32'h01_00_0004, 32'h21_00_0002, 32'h23_00_012c, 32'h26_00_0001};
+    settings[0] = '{1920, 2, 1, 255, 1, 1, 1, 1, 2};
+    writes[1] = '{32'h00_00_0002, 32'h01_00_0005, 32'h21_00_0002, 32'h23_00_012c, 32'h26_00_0001};
     settings[1] = '{8, 4, 1, 2, 1, 44, 1, 1, 1};
-    writes[2] = '{32'h00_00_0030, 32'h01_00_0002, 32'h23_00_0001, 32'h26_00_ff03};
+    writes[2] = '{32'h00_00_0031, 32'h01_00_0002, 32'h23_00_0001, 32'h26_00_ff03};
     settings[2] = '{48, 2, 1, 2, 1, 1, 1, 1, 3};
 
     index = 0;
@@ -587,14 +586,6 @@ module vdec_tb;
   int     frame_entry = -1;
   int     frame_pairs = 0;
   bit     frame_core_reset = 1'b0;
-  int     frame_cut_clock = -1;
-  bit     tail_pending = 1'b0;            // a restarted frame waits for the next frame's timing
-  int     tail_picture = 0;
-  longint tail_length = 0;
-  int     tail_from = 0;
-  int     tail_edges [$];
-  int     restarts_checked = 0;
-  int     frame_release_clock = -1;
   bit     frame_hsync_first = 1'b0;
   bit     frame_vsync_first = 1'b0;
   int     frame_edges [$];
@@ -612,9 +603,7 @@ module vdec_tb;
   int     cut_frames = 0;
   int     picture_frames = 0;
 
-  // A frame cut by a flush is blank from the cut on, and an update may then restart the timing.
-  // restart_from is the first clock of the frame at which that is accepted, or -1.
-  function automatic void check_frame_timing(input int m, input longint length, input int restart_from);
+  function automatic void check_frame_timing(input int m, input longint length);
     int width;
     int height;
     int line_clocks;
@@ -623,8 +612,6 @@ module vdec_tb;
     int expected [$];
     int base;
     int position;
-    int moment;
-    bit restarted;
 
     width = pic_width[m] / 2;
     height = pic_height[m];
@@ -648,20 +635,8 @@ module vdec_tb;
       expected.push_back(position * 8 + EDGE_HSYNC * 2 + !sync_pol[0]);
     end
 
-    restarted = 1'b0;
     for (int i = 0; i < expected.size() || i < frame_edges.size(); i++) begin
       if (i >= expected.size() || i >= frame_edges.size() || expected[i] != frame_edges[i]) begin
-        moment = i < frame_edges.size() ? frame_edges[i] / 8 : int'(length);
-        if (i < expected.size() && expected[i] / 8 < moment) moment = expected[i] / 8;
-        if (restart_from >= 0 && moment >= restart_from) begin
-          restarted = 1'b1;
-          tail_pending = 1'b1;
-          tail_picture = m;
-          tail_length = length;
-          tail_from = restart_from;
-          tail_edges = frame_edges;
-          break;
-        end
         fail($sformatf("frame of picture %0d: %s", m,
              i >= frame_edges.size() ? $sformatf("missing %s going %0d at clock %0d", edge_name(expected[i]), expected[i] % 2, expected[i] / 8) :
              i >= expected.size() ? $sformatf("extra %s going %0d at clock %0d", edge_name(frame_edges[i]), frame_edges[i] % 2, frame_edges[i] / 8) :
@@ -671,81 +646,8 @@ module vdec_tb;
         break;
       end
     end
-    if (!restarted && length != longint'(line_clocks) * lines)
+    if (length != longint'(line_clocks) * lines)
       fail($sformatf("frame of picture %0d lasts %0d pixel clocks, expected %0d lines of %0d", m, length, lines, line_clocks));
-  endfunction
-
-  function automatic bit level_at(input int m, input int clock, input int signal);
-    int line_clocks;
-    int line;
-    int position;
-    line_clocks = pic_width[m] / 2 + pic_h_front[m] + pic_h_sync[m] + pic_h_back[m];
-    line = clock / line_clocks;
-    position = clock % line_clocks;
-    case (signal)
-      EDGE_DE: return line < pic_height[m] && position < pic_width[m] / 2;
-      EDGE_HSYNC: return (position >= pic_width[m] / 2 + pic_h_front[m] &&
-                          position < pic_width[m] / 2 + pic_h_front[m] + pic_h_sync[m]) == pic_sync_pol[m][0];
-      default: return (line >= pic_height[m] + pic_v_front[m] &&
-                       line < pic_height[m] + pic_v_front[m] + pic_v_sync[m]) == pic_sync_pol[m][1];
-    endcase
-  endfunction
-
-  // A restart puts the timing at the first line of the vertical front porch of the new timing
-  // (that of picture m, shown next), so the restarted frame must end exactly that many blank lines
-  // after the restart, and follow the old timing up to it.
-  function automatic void check_restart(input int m);
-    int line_clocks;
-    int blank_lines;
-    int restart;
-    int expected [$];
-    bit level;
-    int base;
-
-    tail_pending = 1'b0;
-    restarts_checked++;
-    line_clocks = pic_width[m] / 2 + pic_h_front[m] + pic_h_sync[m] + pic_h_back[m];
-    blank_lines = pic_v_front[m] + pic_v_sync[m] + pic_v_back[m];
-    restart = int'(tail_length) - blank_lines * line_clocks;
-    if (restart < tail_from) begin
-      fail($sformatf("frame of picture %0d ends %0d pixel clocks after it was cut, which is no restart to the %0d blank lines of picture %0d",
-                     tail_picture, int'(tail_length) - tail_from, blank_lines, m));
-      return;
-    end
-
-    // OLD TIMING UP TO THE RESTART
-    for (int clock = 1; clock < restart; clock++)
-      for (int signal = 0; signal < 3; signal++) begin
-        level = level_at(tail_picture, clock, signal);
-        if (level != level_at(tail_picture, clock - 1, signal)) expected.push_back(clock * 8 + signal * 2 + level);
-      end
-
-    // NEW TIMING FROM THE RESTART
-    for (int signal = 0; signal < 3; signal++) begin
-      level = signal == EDGE_DE ? 1'b0 : !pic_sync_pol[m][signal - 1];
-      if (restart == 0 || level != level_at(tail_picture, restart - 1, signal)) expected.push_back(restart * 8 + signal * 2 + level);
-    end
-    for (int line = 0; line < blank_lines; line++) begin
-      base = restart + line * line_clocks;
-      if (line == pic_v_front[m]) expected.push_back(base * 8 + EDGE_VSYNC * 2 + pic_sync_pol[m][1]);
-      if (line == pic_v_front[m] + pic_v_sync[m]) expected.push_back(base * 8 + EDGE_VSYNC * 2 + !pic_sync_pol[m][1]);
-      base += pic_width[m] / 2 + pic_h_front[m];
-      expected.push_back(base * 8 + EDGE_HSYNC * 2 + pic_sync_pol[m][0]);
-      base += pic_h_sync[m];
-      expected.push_back(base * 8 + EDGE_HSYNC * 2 + !pic_sync_pol[m][0]);
-    end
-
-    for (int i = 0; i < expected.size() || i < tail_edges.size(); i++) begin
-      if (i >= expected.size() || i >= tail_edges.size() || expected[i] != tail_edges[i]) begin
-        fail($sformatf("frame of picture %0d, restarted at clock %0d for picture %0d: %s", tail_picture, restart, m,
-             i >= tail_edges.size() ? $sformatf("missing %s going %0d at clock %0d", edge_name(expected[i]), expected[i] % 2, expected[i] / 8) :
-             i >= expected.size() ? $sformatf("extra %s going %0d at clock %0d", edge_name(tail_edges[i]), tail_edges[i] % 2, tail_edges[i] / 8) :
-             $sformatf("%s going %0d at clock %0d, expected %s going %0d at clock %0d",
-                       edge_name(tail_edges[i]), tail_edges[i] % 2, tail_edges[i] / 8,
-                       edge_name(expected[i]), expected[i] % 2, expected[i] / 8)));
-        break;
-      end
-    end
   endfunction
 
   function automatic string edge_name(input int code);
@@ -758,11 +660,6 @@ module vdec_tb;
 
   function automatic void close_frame(input longint length);
     int m;
-    int restart;
-
-    // A blank frame after a restart tells nothing about the new timing.
-    if (tail_pending && frame_kind == FRAME_BLANK) tail_pending = 1'b0;
-    if (tail_pending && frame_entry >= 0) check_restart(entry_meta[frame_entry]);
 
     case (frame_kind)
       FRAME_BLANK: blank_frames++;
@@ -774,7 +671,7 @@ module vdec_tb;
         end else begin
           shown_pictures++;
         end
-        check_frame_timing(m, length, -1);
+        check_frame_timing(m, length);
         if (frame_entry + 1 > display_next) display_next = frame_entry + 1;
         display_skip = 1'b0;
       end
@@ -782,16 +679,13 @@ module vdec_tb;
         m = entry_meta[frame_entry];
         picture_frames++;
         cut_frames++;
-        if (!frame_core_reset) restart = frame_cut_clock;
-        else if (frame_release_clock >= 0) restart = frame_release_clock > frame_cut_clock ? frame_release_clock : frame_cut_clock;
-        else restart = -1;
-        check_frame_timing(m, length, restart);
+        check_frame_timing(m, length);
         if (frame_entry + 1 > display_next) display_next = frame_entry + 1;
         display_skip = !frame_core_reset;
         display_bound = cut_bound;
       end
       default: begin
-        if (frame_entry >= 0) check_frame_timing(entry_meta[frame_entry], length, -1);
+        if (frame_entry >= 0) check_frame_timing(entry_meta[frame_entry], length);
         if (frame_entry + 1 > display_next) display_next = frame_entry + 1;
       end
     endcase
@@ -799,7 +693,6 @@ module vdec_tb;
   endfunction
 
   function automatic void abort_frame();
-    tail_pending = 1'b0;
     if (in_frame && frame_kind != FRAME_BLANK && frame_entry + 1 > display_next) display_next = frame_entry + 1;
     in_frame = 1'b0;
     if (rst_core_n) begin
@@ -854,7 +747,6 @@ module vdec_tb;
           if (pair == expected) begin
           end else if (pair == '0) begin
             frame_kind = FRAME_CUT;
-            frame_cut_clock = int'(pixel_clock - frame_start);
             cut_bound = link_in_flight() + 1;
             if (!underflow_allowed && !frame_core_reset)
               fail($sformatf("picture %0d is cut at line %0d, pixel %0d (display underflow)", m,
@@ -907,8 +799,6 @@ module vdec_tb;
         frame_entry = -1;
         frame_pairs = 0;
         frame_core_reset = !rst_core_n;
-        frame_cut_clock = -1;
-        frame_release_clock = -1;
         frame_hsync_first = pix_hsync;
         frame_vsync_first = pix_vsync;
         frame_edges.delete();
@@ -950,7 +840,6 @@ module vdec_tb;
   endfunction
 
   function automatic void core_reset_end();
-    if (in_frame && frame_core_reset) frame_release_clock = int'(pixel_clock - frame_start);
     link_enabled = 1'b1;
     status_enabled = 1'b1;
     release_watch = link_has_word();
@@ -1061,10 +950,7 @@ module vdec_tb;
         measure_throughput = 1'b1;
       end
       "config": case_name = "config_change";
-      "limits": begin
-        case_name = "limits";
-        underflow_allowed = 1'b1;
-      end
+      "limits": case_name = "limits";
       "small": case_name = "small";
       "errors": case_name = "errors";
       "underflow": begin
@@ -1263,8 +1149,8 @@ module vdec_tb;
     wait_core_cycles(100);
 
     final_checks();
-    $display("pictures sent %0d, shown %0d, picture frames %0d, blank frames %0d, cut frames %0d, timing restarts %0d",
-             entry_count, shown_pictures, picture_frames, blank_frames, cut_frames, restarts_checked);
+    $display("pictures sent %0d, shown %0d, picture frames %0d, blank frames %0d, cut frames %0d",
+             entry_count, shown_pictures, picture_frames, blank_frames, cut_frames);
     $display("status words %0d, underflow words %0d, lost-word flags %0d, stream error flags %0d, core resets %0d, pixel resets %0d",
              status_words, underflow_words, lost_words, stream_error_pictures, core_resets, pixel_resets);
     if (failures == 0) $display("BENCH PASS");
