@@ -149,14 +149,28 @@ module vdec_vout
     end
   end
 
+  // A flush blanks the rest of a shown frame but does not end it early.
+  logic frame_shown;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_shown <= 1'b0;
+    end else if (frame_start) begin
+      frame_shown <= show;
+    end
+  end
+
   // TIMING UPDATE
   // A shown picture keeps its timing to the end of its frame, and an update is
   // never taken ahead of a complete picture that still uses the old timing.
   logic update_open;
 
   assign update_open = update_valid & ~timing_fresh & ~clear;
-  assign apply_now = update_open & ~showing & ~picture_pending & ~(picture_ready & ~picture_new_timing);
-  assign apply_at_end = update_open & showing & frame_end & picture_ready & picture_new_timing;
+  logic update_free;
+
+  assign update_free = ~showing & ~picture_pending & ~(picture_ready & ~picture_new_timing);
+  assign apply_now = update_open & update_free & ~frame_shown;
+  assign apply_at_end = update_open & frame_end & ((showing & picture_ready & picture_new_timing) | (update_free & frame_shown));
   assign apply = apply_now | apply_at_end;
   assign update_accept = apply;
 
