@@ -70,7 +70,7 @@
       "+test=underflow",
       "+test=reset_core",
       "+test=reset_pix",
-      "+test=reset_both",
+      "+test=reset_both +verilator+rand+reset+2",
       "+test=reset_sweep",
       "+test=stalls"
     ]
