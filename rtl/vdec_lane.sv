@@ -27,7 +27,6 @@ module vdec_lane (
     return count;
   endfunction
 
-  logic [LEVELS:0][TERMS-1:0][WIDTH-1:0] layer;
   logic [4:0]                            negated_ones;
   logic [4:0]                            rounding;
   logic [PARTIALS-1:0][WIDTH-1:0]        partial;
@@ -44,49 +43,52 @@ module vdec_lane (
   logic                                  sum_clock;
   logic                                  total_clock;
 
-  // SIGNED TERMS
-  // The QP shift is applied to the total rather than to each coefficient, which
-  // is exact and keeps the tree at 12-bit terms. Each term is biased by 2048
-  // (top bit inverted), so no sign extension enters the tree.
-  for (genvar band = 0; band < 2; band++) begin : g_band
-    for (genvar k = 0; k < 8; k++) begin : g_term
-      logic        negate;
-      logic [11:0] term;
-      assign negate = ^(column & 3'(k)) ^ (row & 1'(band));
-      assign term = coefficients[band][k] ^ {12{negate}};
-      assign layer[0][band * 8 + k] = {5'b0, ~term[11], term[10:0]};
-    end
-  end
-
-  // CONSTANT TERM
-  // Ones of the negated terms (none at row 0 column 0, else eight), rounding
-  // 8 >> QP below QP 4 so the later right shift rounds, less the bias of 16 x 2048.
-  assign negated_ones = (row == 1'b0 && column == 3'd0) ? 5'd0 : 5'd8;
-  assign rounding = (qp < 3'd4) ? (5'd8 >> qp) : 5'd0;
-  assign layer[0][16] = {2'b11, 10'b0, negated_ones + rounding};
-
   // CARRY-SAVE LEVELS TO FOUR VECTORS
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+  // Each level is its own signal, so a simulator re-evaluates one level at a time.
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
     localparam int COUNT = remaining(level);
-    localparam int TRIPLES = COUNT / 3;
-    localparam int NEXT = remaining(level + 1);
-    for (genvar triple = 0; triple < TRIPLES; triple++) begin : g_triple
-      logic [WIDTH-1:0] x;
-      logic [WIDTH-1:0] y;
-      logic [WIDTH-1:0] z;
-      logic [WIDTH-1:0] majority;
-      assign x = layer[level][3 * triple];
-      assign y = layer[level][3 * triple + 1];
-      assign z = layer[level][3 * triple + 2];
-      assign majority = (x & y) | (x & z) | (y & z);
-      assign layer[level + 1][2 * triple] = x ^ y ^ z;
-      assign layer[level + 1][2 * triple + 1] = {majority[WIDTH-2:0], 1'b0};
-    end
-    for (genvar rest = 3 * TRIPLES; rest < COUNT; rest++) begin : g_rest
-      assign layer[level + 1][rest - TRIPLES] = layer[level][rest];
-    end
-    for (genvar unused = NEXT; unused < TERMS; unused++) begin : g_unused
-      assign layer[level + 1][unused] = '0;
+    logic [COUNT-1:0][WIDTH-1:0] vectors;
+
+    if (level == 0) begin : g_terms
+      // SIGNED TERMS
+      // The QP shift is applied to the total rather than to each coefficient,
+      // which is exact and keeps the tree at 12-bit terms. Each term is biased
+      // by 2048 (top bit inverted), so no sign extension enters the tree.
+      for (genvar band = 0; band < 2; band++) begin : g_band
+        for (genvar k = 0; k < 8; k++) begin : g_term
+          logic        negate;
+          logic [11:0] term;
+          assign negate = ^(column & 3'(k)) ^ (row & 1'(band));
+          assign term = coefficients[band][k] ^ {12{negate}};
+          assign vectors[band * 8 + k] = {5'b0, ~term[11], term[10:0]};
+        end
+      end
+
+      // CONSTANT TERM
+      // Ones of the negated terms (none at row 0 column 0, else eight),
+      // rounding 8 >> QP below QP 4 so the later right shift rounds, less the
+      // bias of 16 x 2048.
+      assign negated_ones = (row == 1'b0 && column == 3'd0) ? 5'd0 : 5'd8;
+      assign rounding = (qp < 3'd4) ? (5'd8 >> qp) : 5'd0;
+      assign vectors[16] = {2'b11, 10'b0, negated_ones + rounding};
+    end else begin : g_compress
+      localparam int INPUTS = remaining(level - 1);
+      localparam int TRIPLES = INPUTS / 3;
+      for (genvar triple = 0; triple < TRIPLES; triple++) begin : g_triple
+        logic [WIDTH-1:0] x;
+        logic [WIDTH-1:0] y;
+        logic [WIDTH-1:0] z;
+        logic [WIDTH-1:0] majority;
+        assign x = g_level[level - 1].vectors[3 * triple];
+        assign y = g_level[level - 1].vectors[3 * triple + 1];
+        assign z = g_level[level - 1].vectors[3 * triple + 2];
+        assign majority = (x & y) | (x & z) | (y & z);
+        assign vectors[2 * triple] = x ^ y ^ z;
+        assign vectors[2 * triple + 1] = {majority[WIDTH-2:0], 1'b0};
+      end
+      for (genvar rest = 3 * TRIPLES; rest < INPUTS; rest++) begin : g_rest
+        assign vectors[rest - TRIPLES] = g_level[level - 1].vectors[rest];
+      end
     end
   end
 
@@ -99,7 +101,7 @@ module vdec_lane (
   );
 
   always_ff @(posedge sum_clock) begin
-    partial <= layer[LEVELS][PARTIALS-1:0];
+    partial <= g_level[LEVELS].vectors;
     partial_qp <= qp;
   end
 

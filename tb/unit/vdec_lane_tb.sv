@@ -32,7 +32,7 @@ module vdec_lane_tb;
     total0 = 0;
     total1 = 0;
     for (int k = 0; k < 8; k++) begin
-      if ($countones(n & k[2:0]) % 2 == 1) begin
+      if (^(n & 3'(k))) begin
         total0 -= longint'($signed(q[0][k])) <<< shift;
         total1 -= longint'($signed(q[1][k])) <<< shift;
       end else begin

@@ -28,7 +28,7 @@ module vdec_transform_tb;
     total0 = 0;
     total1 = 0;
     for (int k = 0; k < 8; k++) begin
-      if ($countones(column & k) % 2 == 1) begin
+      if (^(3'(column) & 3'(k))) begin
         total0 -= longint'($signed(q[component * 16 + k])) <<< qp;
         total1 -= longint'($signed(q[component * 16 + 8 + k])) <<< qp;
       end else begin
