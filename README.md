@@ -10,17 +10,17 @@ The block is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, func | 13.333 ns (75 MHz) at ss with aging | not measured yet | |
-| pixel clock, func | 22.676 ns (44.1 MHz) | not measured yet | |
+| core clock, func | 13.333 ns (75 MHz) at ss with aging | -0.578 ns slack | `make ci` at 2e55fb3, placement (estimate) |
+| pixel clock, func | 22.676 ns (44.1 MHz) | 8.592 ns slack | `make ci` at 2e55fb3, placement (estimate) |
 | core clock, shift | 40 ns (25 MHz) | not measured yet | |
-| hold at ff, unaged | no negative slack | not measured yet | |
+| hold at ff, unaged | no negative slack | 0.166 ns slack | `make ci` at 2e55fb3, placement (estimate) |
 | cycles per block x lanes | at most 48 | 48 (12 cycles at 4 lanes) | `signoff run --only bench`, commit 311e9ca |
-| placed instances | about 37,000 in the requirements, 74,000 planned in the limits | not measured yet | |
-| utilization at RTL freeze | 46% | not measured yet | |
+| placed instances | about 37,000 in the requirements, 74,000 planned in the limits | 74,768 | `make ci` at 2e55fb3, placement |
+| utilization at RTL freeze | 46% | 49.5% | `make ci` at 2e55fb3, placement |
 | maximum transition | 0.75 ns data, 0.40 ns clock | not measured yet | |
 | skew in each domain | 0.6 ns | not measured yet | |
 | static IR drop per rail | 3% (54 mV) with 6 mW a SRAM | not measured yet | |
-| scan | 8 chains within 10% in length | not measured yet | |
+| scan | 8 chains within 10% in length | 8 chains of 1,074 to 1,075 | `make ci` at 2e55fb3, placement |
 | clock trunks | met3 and met4 at double width and spacing | not measured yet | |
 
 Figures that rest on the SRAMs are estimates, because the SRAMs have a typical Liberty view only. Every figure names the run in `runs/` that made it.
@@ -37,6 +37,7 @@ Open:
 
 - The bench passes 10 of its 11 runs. The `limits` run fails, because it still expects a width of 2,048, which the interface now limits to 1,920.
 - The flow reaches detailed placement only, so routing, the hand-off views and a full sign-off run are still to come.
+- At placement `clk_core` misses by 0.578 ns at ss with aging.
 - The scan shift simulation is not written.
 - Coverage joins CI at RTL freeze. Mutants run in CI and catch 26 of 30 (86.7%).
 
