@@ -171,7 +171,7 @@ What has run
 
 The figures below come from ``signoff run signoff/vdec.toml --only
 lock,design,bench,mutants``, ``make xcheck`` and ``make model-test`` on the RTL
-of commit 311e9ca.
+of commit f6c31f8.
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +179,7 @@ of commit 311e9ca.
    * - check
      - result
    * - bench
-     - 10 of 11 runs pass, in 6 s of simulation. ``limits`` fails, because it still
-       expects a width of 2,048, which the interface now limits to 1,920
+     - All 11 runs pass, in 6 s of simulation
    * - cycles per block
      - 12 at four lanes, so 48 against the limit of 48
    * - mutants

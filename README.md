@@ -14,7 +14,7 @@ The block is not signed off.
 | pixel clock, func | 22.676 ns (44.1 MHz) | 8.592 ns slack | `make ci` at 2e55fb3, placement (estimate) |
 | core clock, shift | 40 ns (25 MHz) | not measured yet | |
 | hold at ff, unaged | no negative slack | 0.166 ns slack | `make ci` at 2e55fb3, placement (estimate) |
-| cycles per block x lanes | at most 48 | 48 (12 cycles at 4 lanes) | `signoff run --only bench`, commit 311e9ca |
+| cycles per block x lanes | at most 48 | 48 (12 cycles at 4 lanes) | `signoff run --only bench`, commit f6c31f8 |
 | placed instances | about 37,000 in the requirements, 74,000 planned in the limits | 74,768 | `make ci` at 2e55fb3, placement |
 | utilization at RTL freeze | 46% | 49.5% | `make ci` at 2e55fb3, placement |
 | maximum transition | 0.75 ns data, 0.40 ns clock | not measured yet | |
@@ -31,11 +31,11 @@ Closed:
 
 - The specification, the interface notes and the design review, with the fixes of every case in the specification.
 - The reference model, its self-test and the test cases.
+- The bench, whose 11 runs pass on the RTL, with 26 of 30 mutants caught.
 - The sign-off configuration, with the locked limits.
 
 Open:
 
-- The bench passes 10 of its 11 runs. The `limits` run fails, because it still expects a width of 2,048, which the interface now limits to 1,920.
 - The flow reaches detailed placement only, so routing, the hand-off views and a full sign-off run are still to come.
 - At placement `clk_core` misses by 0.578 ns at ss with aging.
 - The scan shift simulation is not written.
