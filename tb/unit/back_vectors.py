@@ -81,11 +81,10 @@ def block_lines(pictures):
 # residuals, pixels and RGB, each packed as the unit ports are.
 def main():
     folder = sys.argv[1]
-    lines = []
+    lines = block_lines(Decoder().decode(narrow_stream()))
     for case in CASES:
         words = read_hex(os.path.join(root, "tests", "cases", case, "stream.hex"))
         lines += block_lines(Decoder().decode(words))
-    lines += block_lines(Decoder().decode(narrow_stream()))
     with open(os.path.join(folder, "back_vectors.hex"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(os.path.join(folder, "back_count.hex"), "w") as handle:
