@@ -210,7 +210,14 @@ def case_config_change(folder):
     case.send_picture(picture(264, 6, 304, ["stripes", "texture"]), seed=34, offsets="random",
                       packet_words=[5, 400])
     case.send_picture(picture(264, 6, 305, ["stripes", "texture"]), seed=35, offsets="random")
-    return case.build(folder, [0x10, 0x10, 0x10, 0x10, 0x10, 0x00])
+
+    # lines whose last segment holds one pair (34) or two (100), so each line ends before the
+    # link to the chain's next segment has been read
+    case.configure({"PIC_WIDTH": 34, "PIC_HEIGHT": 4})
+    case.send_picture(picture(34, 4, 306), seed=36, offsets="random")
+    case.configure({"PIC_WIDTH": 100})
+    case.send_picture(picture(100, 4, 307), seed=37, offsets="random")
+    return case.build(folder, [0x10, 0x10, 0x10, 0x10, 0x10, 0x00, 0x10, 0x10])
 
 
 def case_small(folder):
