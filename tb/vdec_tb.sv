@@ -10,6 +10,8 @@ module vdec_tb;
   localparam int ENTRIES = 4096;
   localparam real PIXEL_PERIOD = 22.676;
   localparam real RESET_NS = 200.0;
+  localparam int RESET_LINE_CLOCKS = 1920 / 2 + 8 + 16 + 16;   // timing registers after reset
+  localparam int RESET_H_SYNC = 16;
 
   localparam int KIND_HEADER = 0;
   localparam int KIND_CONFIG = 1;
@@ -34,6 +36,7 @@ module vdec_tb;
   logic [31:0] st_data;
   logic        st_valid;
   logic        st_ready = 1'b1;
+  logic        test_mode = 1'b0;
   logic [7:0]  scan_out;
   logic        clk_pix = 1'b0;
   logic        rst_pix_n = 1'b1;
@@ -51,7 +54,7 @@ module vdec_tb;
     .st_data    (st_data),
     .st_valid   (st_valid),
     .st_ready   (st_ready),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (8'h00),
     .scan_out   (scan_out),
@@ -73,6 +76,7 @@ module vdec_tb;
   bit    underflow_required = 1'b0;
   bit    lost_words_required = 1'b0;
   bit    measure_throughput = 1'b0;
+  bit    test_mode_phase = 1'b0;
 
   // FAILURES
   int failures = 0;
@@ -951,7 +955,10 @@ module vdec_tb;
       end
       "config": case_name = "config_change";
       "limits": case_name = "limits";
-      "small": case_name = "small";
+      "small": begin
+        case_name = "small";
+        test_mode_phase = 1'b1;
+      end
       "errors": case_name = "errors";
       "underflow": begin
         case_name = "workload";
@@ -981,6 +988,60 @@ module vdec_tb;
         $finish;
       end
     endcase
+  endtask
+
+  // In test mode the pixel side runs on clk_core, so after a reset each line of the reset timing
+  // takes RESET_LINE_CLOCKS core clocks, with clk_pix still running at its own rate.
+  task automatic run_test_mode();
+    longint cycle;
+    longint last_rise;
+    int rises;
+    bit last_sync;
+    bit active_seen;
+
+    test_mode = 1'b1;
+    #(5.0);
+    rst_core_n = 1'b0;
+    rst_pix_n = 1'b0;
+    #(RESET_NS);
+    rst_core_n = 1'b1;
+    rst_pix_n = 1'b1;
+
+    // LINES ON THE CORE CLOCK
+    cycle = 0;
+    last_rise = -1;
+    rises = 0;
+    last_sync = 1'b0;
+    active_seen = 1'b0;
+    while (rises < 4 && cycle < 5 * RESET_LINE_CLOCKS) begin
+      @(negedge clk_core);
+      cycle++;
+      if ((pix_de || pix_data != '0) && !active_seen) begin
+        fail($sformatf("test mode: pix_de %0d, pix_data %015h in the vertical front porch", pix_de, pix_data));
+        active_seen = 1'b1;
+      end
+      if (pix_hsync && !last_sync) begin
+        if (last_rise >= 0 && cycle - last_rise != RESET_LINE_CLOCKS)
+          fail($sformatf("test mode: pix_hsync rises %0d core clocks after the last rise, expected %0d",
+                         cycle - last_rise, RESET_LINE_CLOCKS));
+        last_rise = cycle;
+        rises++;
+      end
+      if (!pix_hsync && last_sync && cycle - last_rise != RESET_H_SYNC)
+        fail($sformatf("test mode: pix_hsync is high for %0d core clocks, expected %0d", cycle - last_rise, RESET_H_SYNC));
+      last_sync = pix_hsync;
+    end
+    if (rises < 4)
+      fail($sformatf("test mode: %0d rises of pix_hsync in %0d core clocks, expected one every %0d", rises, cycle,
+                     RESET_LINE_CLOCKS));
+    else
+      $display("test mode: pix_hsync rose %0d times in %0d core clocks", rises, cycle);
+
+    // Both resets are low while test_mode falls, because the clock switch can glitch the pixel side.
+    rst_core_n = 1'b0;
+    rst_pix_n = 1'b0;
+    #(1.0);
+    test_mode = 1'b0;
   endtask
 
   task automatic first_reset();
@@ -1132,6 +1193,7 @@ module vdec_tb;
       end
     join_none
 
+    if (test_mode_phase) run_test_mode();
     first_reset();
 
     case (test_name)
