@@ -52,7 +52,9 @@ set met4_pitch 27.14
 set met5_pitch 27.2
 
 # PLACEMENT
-set place_density 0.60
+# At 0.60 the logic packed into the gaps between the SRAM columns and a trial global
+# route overflowed 44,942 times. 0.45 halved that and shortened the wires by 11%.
+set place_density 0.45
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
