@@ -31,10 +31,11 @@ file says so in its first line.
      - 256x2 pictures for the throughput figure, then 1920x8 pictures at
        8 bits per pixel with all three prediction modes
    * - ``config_change``
-     - 6
+     - 8
      - changes of rate-control tables, ``PRED_ENABLE``, ``BLOCK_BITS`` and
        picture size, two packets back to back with the bit buffer full,
-       widths that are not a multiple of 16 or of 8
+       widths that are not a multiple of 16 or of 8, and 34x4 and 100x4
+       pictures whose lines end one or two pixel pairs into a queue segment
    * - ``small``
      - 9
      - 8x2 pictures back to back with a timing change
@@ -93,7 +94,10 @@ fails a run that does not finish. The clock phase between ``clk_core`` and
        values that they must become, with widths from 8 to the widest allowed
    * - ``small``
      - small
-     - Smallest pictures back to back, and a timing change on the display
+     - First a test-mode phase (``test_mode`` high, ``scan_en`` low), in
+       which the pixel side must run on ``clk_core``: ``pix_hsync`` rises
+       every 1,000 core cycles of the reset timing. Then the smallest pictures
+       back to back, and a timing change on the display
    * - ``errors``
      - errors
      - Stream error, mode error, buffer underflow and overflow bits
@@ -169,26 +173,45 @@ model self-test run in CI too.
 What has run
 ------------
 
-The figures below come from ``signoff run signoff/vdec.toml --only
-lock,design,bench,mutants``, ``make xcheck`` and ``make model-test`` on the RTL
-of commit f6c31f8.
-
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
+     - run
    * - bench
      - All 11 runs pass, in 6 s of simulation
+     - ``signoff run --only lock,design,bench`` at commit 7043c86
    * - cycles per block
      - 12 at four lanes, so 48 against the limit of 48
+     - the same run
    * - mutants
-     - 26 of 30 caught (86.7%), and 18 of 20 in control logic (90%)
+     - 28 of 30 caught (93.3%), and 19 of 20 in control logic (95%)
+     - ``signoff run --only mutants`` at commit 7043c86
+   * - coverage
+     - passes the 90% bars for lines and branches; nine lines or branches
+       are not reached (``coverage/uncovered.txt``)
+     - ``signoff run --only mutants,coverage`` at commit e1f34c2
    * - four-state simulation
      - passes, with 4,764 samples over 40 us after reset, and its self-test
        fails as it must
+     - ``make xcheck`` at commit f6c31f8
    * - model self-test
      - 15 tests pass
+     - ``make model-test`` at commit 76b748e
 
-Coverage, gate simulation, crossings and the scan shift simulation have not
-been run.
+Three mutants survive, and no test at the ports can catch them, because each
+changes nothing that the ports show:
+
+- ``u_bitbuf.read_available`` never reset: while reset is low both pointers
+  are held at zero, so the register computes 0 at the first clock edge of the
+  200 ns reset.
+- ``u_transform.first_valid`` stuck at 1: it only enables holding registers
+  that a real block always reloads before the output register takes them.
+- ``u_parser.drained`` stuck at 1 in the start condition: the start state is
+  entered only from reset or from a drained end state, so ``drained`` is
+  always 1 there.
+
+The automatic proof stops before it settles these, so sign-off lists them as
+survivors. Gate simulation, crossings and the scan shift simulation have not
+been run: there is no final netlist yet.
