@@ -17,6 +17,22 @@ SRAMs' typical Liberty view are estimates.
      - overflow
      - DRC count
      - area (um2)
+   * - ``place_lanes4.rst``, e1f34c2, density 0.60
+     - detailed placement
+     - -0.572 (``clk_core``)
+     - -0.572
+     - 0.166
+     - not routed
+     - not routed
+     - 589,563 cells, 49.5%
+   * - ``place_lanes4.rst``, CI at 1c3f00c, density 0.45
+     - detailed placement
+     - -0.061 (``clk_core``)
+     - -0.061
+     - 0.144
+     - not routed
+     - not routed
+     - 596,894 cells, 49.6%
    * - ``make ci`` at 2e55fb3
      - detailed placement
      - -0.578 (``clk_core``)

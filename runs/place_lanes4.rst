@@ -94,3 +94,43 @@ between the macro columns and in the west strip, in data-flow order, with the
 pixel side in the east strip below the keep-out. The density of 0.60 packs the
 channels tightly, and a trial global route on a copy overflowed, so the flow
 now places at 0.45 (not yet in this record).
+
+At density 0.45
+---------------
+
+The CI flow (``bash .ci/run`` on a clean clone of commit 1c3f00c, density
+0.45, 4 threads, 872 s for synthesis through detailed placement) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - density 0.60 (e1f34c2)
+     - density 0.45 (1c3f00c)
+   * - ``clk_core`` WNS (ns)
+     - -0.572
+     - -0.061
+   * - ``clk_pix`` WNS (ns)
+     - +9.330
+     - +8.155
+   * - hold at ff (ns)
+     - +0.166
+     - +0.144
+   * - cells (taps besides)
+     - 74,813
+     - 75,582
+   * - utilization
+     - 49.5%
+     - 49.6%
+   * - reconstruction loop arrival (ns)
+     - 9.107
+     - 10.569
+   * - funnel shifter loop arrival (ns)
+     - 9.941
+     - 9.963
+
+The failing endpoint is still ``in_ready`` alone (-0.061 ns from
+``in_data[27]``). The lower density spreads the reconstruction unit, and its
+loop grows by 1.5 ns of wire and buffering while keeping 1.9 ns of slack. The
+picture in ``runs/placed.png`` is from this run. Every other CI step passed in
+the same run (7 passed, 0 failed).
