@@ -24,7 +24,7 @@ SRAMs' typical Liberty view are estimates.
      - 0.166
      - not routed
      - not routed
-     - 589,563 cells, 49.5%
+     - 589,563 of cells, 49.5%
    * - ``place_lanes4.rst``, CI at 1c3f00c, density 0.45
      - detailed placement
      - -0.061 (``clk_core``)
@@ -32,7 +32,7 @@ SRAMs' typical Liberty view are estimates.
      - 0.144
      - not routed
      - not routed
-     - 596,894 cells, 49.6%
+     - 596,894 of cells, 49.6%
    * - ``make ci`` at 2e55fb3
      - detailed placement
      - -0.578 (``clk_core``)
@@ -40,7 +40,7 @@ SRAMs' typical Liberty view are estimates.
      - 0.166
      - not routed
      - not routed
-     - 589,902 cells, 49.5%
+     - 589,902 of cells, 49.5%
 
 The slacks at placement use parasitics estimated from the placement, and the
 SRAM paths rest on the typical view, so they are estimates. ``clk_pix`` had
