@@ -10,13 +10,13 @@ The block is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, func | 13.333 ns (75 MHz) at ss with aging | -0.578 ns slack | `make ci` at 2e55fb3, placement (estimate) |
-| pixel clock, func | 22.676 ns (44.1 MHz) | 8.592 ns slack | `make ci` at 2e55fb3, placement (estimate) |
+| core clock, func | 13.333 ns (75 MHz) at ss with aging | -0.061 ns slack (`in_ready` only) | CI flow at 1c3f00c, placement (estimate), runs/place_lanes4.rst |
+| pixel clock, func | 22.676 ns (44.1 MHz) | 8.155 ns slack | CI flow at 1c3f00c, placement (estimate) |
 | core clock, shift | 40 ns (25 MHz) | not measured yet | |
-| hold at ff, unaged | no negative slack | 0.166 ns slack | `make ci` at 2e55fb3, placement (estimate) |
+| hold at ff, unaged | no negative slack | 0.144 ns slack | CI flow at 1c3f00c, placement (estimate) |
 | cycles per block x lanes | at most 48 | 48 (12 cycles at 4 lanes) | `signoff run --only bench`, commit f6c31f8 |
-| placed instances | about 37,000 in the requirements, 74,000 planned in the limits | 74,768 | `make ci` at 2e55fb3, placement |
-| utilization at RTL freeze | 46% | 49.5% | `make ci` at 2e55fb3, placement |
+| placed instances | about 37,000 in the requirements, 74,000 planned in the limits | 75,582, and 54,738 taps | CI flow at 1c3f00c, placement |
+| utilization at RTL freeze | 46% | 49.6% (before RTL freeze) | CI flow at 1c3f00c, placement |
 | maximum transition | 0.75 ns data, 0.40 ns clock | not measured yet | |
 | skew in each domain | 0.6 ns | not measured yet | |
 | static IR drop per rail | 3% (54 mV) with 6 mW a SRAM | not measured yet | |
@@ -31,15 +31,16 @@ Closed:
 
 - The specification, the interface notes and the design review, with the fixes of every case in the specification.
 - The reference model, its self-test and the test cases.
-- The bench, whose 11 runs pass on the RTL, with 26 of 30 mutants caught.
+- The bench, whose 11 runs pass on the RTL at four lanes.
 - The sign-off configuration, with the locked limits.
 
 Open:
 
 - The flow reaches detailed placement only, so routing, the hand-off views and a full sign-off run are still to come.
-- At placement `clk_core` misses by 0.578 ns at ss with aging.
+- At placement `clk_core` misses by 0.061 ns at ss with aging, on the one combinational path from `in_data` to `in_ready` (runs/place_lanes4.rst). The reconstruction loop arrives at 10.6 ns against its 8 ns aim, with 1.9 ns of slack.
 - The scan shift simulation is not written.
-- Coverage joins CI at RTL freeze. Mutants run in CI and catch 26 of 30 (86.7%).
+- Coverage passes its bars but joins CI at RTL freeze. Mutants run in CI and catch 28 of 30 and 19 of 20 in control logic; the three survivors change nothing at the ports (doc/verification.rst).
+- The locked limits plan 74,000 cells, twice the requirements' 37,000; the item stands in signoff/pending.
 
 ## Documents
 
