@@ -20,7 +20,7 @@ The block is not signed off.
 | maximum transition | 0.75 ns data, 0.40 ns clock | not measured yet | |
 | skew in each domain | 0.6 ns | not measured yet | |
 | static IR drop per rail | 3% (54 mV) with 6 mW a SRAM | not measured yet | |
-| scan | 8 chains within 10% in length | 8 chains of 1,074 to 1,075 | `make ci` at 2e55fb3, placement |
+| scan | 8 chains within 10% in length | 8 chains of 1,074 to 1,075 | CI flow at 1c3f00c, placement (one lockup latch) |
 | clock trunks | met3 and met4 at double width and spacing | not measured yet | |
 
 Figures that rest on the SRAMs are estimates, because the SRAMs have a typical Liberty view only. Every figure names the run in `runs/` that made it.
