@@ -189,7 +189,11 @@ What is not covered yet
 -----------------------
 
 The bench runs at the lane count that the package sets (four) only, so R1 is
-not yet run at six and eight lanes. The bench runs named above now pass on the
-RTL, and have not yet passed in CI. The placed
-shifter report for R6 and the sign-off checks for R2, R5, R7, R8 and S5 wait
-for the first placement record and the first full run.
+not run at six and eight lanes; the queue's unit bench ran 1920x16 pictures at
+8, 12 and 6 cycles a block with no underflow. The bench runs named above pass
+on the RTL and in CI (``bash .ci/run`` on a clean clone of commit 1c3f00c). The
+placed shifter and reconstruction loops for R6 are in the record of the first
+placement at four lanes (``runs/place_lanes4.rst``): the shifter loop arrives
+at 9.96 ns against its 10 ns aim. The floorplan check covers R2 and R7 in
+CI. The sign-off checks for R8 (``electrical``, ``clocks``) and S5
+(``crossings``) need a routed database and have not run.
