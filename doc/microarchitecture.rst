@@ -71,7 +71,7 @@ Front end
 ``vdec_bitbuf``
   Two macros. ``read_available`` is high when at least two words lie between
   the read and write addresses. ``read_request`` takes the mux word at the read
-  address and advances it by two; ``read_data[63:0]`` follows one cycle later
+  address and advances it by two; ``read_data[63:0]`` follows two cycles later
   with ``read_data_valid``. ``read_address[10:0]`` is visible to the parser.
 
 ``vdec_parser``
@@ -101,7 +101,8 @@ Front end
   ``clear`` empties it at a picture start. ``level[7:0]`` counts the bits held.
   The current field is decoded combinationally at the read position:
   ``field_length[5:0]``, and either ``mode[1:0]``, ``qp_offset[1:0]``
-  (substream 0) or ``values[3:0][11:0]`` (groups). ``step`` consumes the
+  (substream 0) or ``values[3:0][11:0]`` (groups, registered: they follow one
+  cycle after the ``step`` that consumes them). ``step`` consumes the
   field. The position, shift, length and next position form the
   one-cycle funnel shifter loop.
 
@@ -152,8 +153,10 @@ Queue and pixel side
 
 ``vdec_status``
   Four-entry FIFO, picture and underflow counts, the lost-word bit, the
-  ``st_*`` port. Display underflow events arrive from the pixel side through a
-  toggle synchronizer.
+  ``st_*`` port. A display underflow arrives from the pixel side as a level
+  request through a two-flop synchronizer, held until the core has answered
+  with the flush, and the core counts its rising edge. A toggle would not do,
+  because a pixel reset that clears it would look like an event.
 
 Resets and flush
 ----------------

@@ -371,9 +371,9 @@ ceil(W/16) segments; a segment is complete when it is full or its line ends.
 
 - Both chains take segments from one free pool. The core keeps a 128-bit free
   map and holds one segment allocated ahead for each chain.
-- Bits 31:30 of words 0 to 3 of a segment carry the next segment of the same
-  chain (7 bits, bit 7 zero). Bits 31:30 of words 4 and 5 carry two flags:
-  bit 0 is set in the first segment of a picture's line 0, and bit 1 also when
+- Bits 31:30 of word k (k = 0 to 3) of a segment carry bits 2k+1:2k of the
+  next segment of the same chain (7 bits, bit 7 zero). Bit 30 of word 4 is set
+  in the first segment of a picture's line 0, and bit 30 of word 5 also when
   that picture has a new video timing. The other spare bits are zero.
 - After a queue flush, segment 0 is the head of chain 0 and segment 1 the head
   of chain 1, on both sides.
