@@ -192,6 +192,13 @@ What has run
      - passes the 90% bars for lines and branches; nine lines or branches
        are not reached (``coverage/uncovered.txt``)
      - ``signoff run --only mutants,coverage`` at commit e1f34c2
+   * - gate simulation, synthesized netlist
+     - all 11 runs pass from three random starts and from all ones; the
+       final netlist does not exist yet, so the check as a whole fails
+     - ``signoff run --only gatesim,size`` on a clean clone of 1c3f00c
+   * - size
+     - 69,245 synthesized cells against 1.5 times the planned 74,000
+     - the same run
    * - four-state simulation
      - passes, with 4,764 samples over 40 us after reset, and its self-test
        fails as it must
@@ -213,5 +220,5 @@ changes nothing that the ports show:
   always 1 there.
 
 The automatic proof stops before it settles these, so sign-off lists them as
-survivors. Gate simulation, crossings and the scan shift simulation have not
-been run: there is no final netlist yet.
+survivors. Gate simulation of the final netlist, crossings and the scan shift
+simulation have not been run: there is no final netlist yet.
