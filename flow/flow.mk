@@ -1,4 +1,4 @@
-# Physical flow of vdec through detailed placement. Each stage writes NN_stage.odb in
+# Physical flow of vdec through global routing. Each stage writes NN_stage.odb in
 # FLOW_DIR and is redone only when the content of its inputs changes: NN_stage.sum holds
 # their hashes and is rewritten only when one of them differs.
 
@@ -37,7 +37,7 @@ endef
 # the first THREADS cores allowed to make; give runs side by side their own CPU_SET
 CPU_SET ?= $(shell python3 -c 'import os; cpus = sorted(os.sched_getaffinity(0)); print(",".join(map(str, cpus[:$(THREADS)])))')
 
-.PHONY: FORCE grade synth floorplan place ci-place check-floorplan test-floorplan test-constraints test-flow clean-flow
+.PHONY: FORCE grade synth floorplan place cts groute ci-place check-floorplan test-floorplan test-constraints test-flow clean-flow
 
 # GRADE SET-UP
 $(FLOW_DIR)/grade.sum: scripts/grade_setup.tcl FORCE
@@ -83,9 +83,15 @@ $(eval $(call stage,05_scan,scan.tcl,$(FLOW_DIR)/04_pdn.odb))
 $(eval $(call stage,06_global_place,global_place.tcl,$(FLOW_DIR)/05_scan.odb,flow/scan_stitch.tcl))
 $(eval $(call stage,07_repair,repair.tcl,$(FLOW_DIR)/06_global_place.odb))
 $(eval $(call stage,08_detail_place,detail_place.tcl,$(FLOW_DIR)/07_repair.odb))
+$(eval $(call stage,09_cts,cts.tcl,$(FLOW_DIR)/08_detail_place.odb,flow/clock_report.tcl))
+$(eval $(call stage,10_global_route,global_route.tcl,$(FLOW_DIR)/09_cts.odb,flow/clock_report.tcl))
 
 floorplan: $(FLOW_DIR)/04_pdn.odb
 place: $(FLOW_DIR)/08_detail_place.odb $(FLOW_DIR)/08_detail_place.png
+
+# Clock tree and global route stay out of ci-place until they fit its time.
+cts: $(FLOW_DIR)/09_cts.odb
+groute: $(FLOW_DIR)/10_global_route.odb
 
 # LAYOUT PICTURE
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.py

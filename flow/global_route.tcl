@@ -1,0 +1,44 @@
+source flow/load.tcl
+source flow/report.tcl
+source flow/clock_report.tcl
+load_design $flow_dir/09_cts.odb
+set ::clock_tree_built 1
+constrain
+cut_test_clock_mux
+
+foreach master $padded_masters {
+  set_placement_padding -masters $master -left 1 -right 1
+}
+
+# LAYERS
+# The adjustments are set here and not before placement, since the placer reads them
+# too and would inflate the cells around the SRAMs.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+# GLOBAL ROUTE
+# The route is kept when it overflows, so that the congestion report shows where. A pass
+# against overflow takes 30 to 90 s on this block, so 10 are run in place of the default
+# 50.
+global_route -congestion_report_file $flow_dir/10_global_route.congestion.rpt -allow_congestion \
+  -congestion_iterations 10 -verbose
+
+# ANTENNAS
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+global_connect
+check_antennas -report_file $flow_dir/10_global_route.antenna.rpt
+
+# TRUNK LAYERS
+set misses [trunk_layer_misses $grade_clock_layers]
+puts "report: 10_global_route trunks_off_layers [llength $misses]"
+foreach name [lrange $misses 0 9] { puts "trunk off $grade_clock_layers: $name" }
+
+estimate_parasitics -global_routing
+report_wire_length -global_route -summary
+stage_report 10_global_route
+save_stage 10_global_route
+clock_report 10_global_route
