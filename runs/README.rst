@@ -33,6 +33,14 @@ SRAMs' typical Liberty view are estimates.
      - not routed
      - not routed
      - 596,894 of cells, 49.6%
+   * - ``cts_groute.rst``, clock tree at fdf1ee6
+     - clock tree (global route stopped)
+     - -0.033 (``clk_core``)
+     - -0.067
+     - 0.074
+     - not measured
+     - not routed
+     - 687,626 of cells, 50.9%
    * - ``make ci`` at 2e55fb3
      - detailed placement
      - -0.578 (``clk_core``)
