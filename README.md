@@ -36,7 +36,7 @@ Closed:
 
 Open:
 
-- The flow reaches detailed placement only, so routing, the hand-off views and a full sign-off run are still to come.
+- CI's flow reaches detailed placement. A first clock tree (`make cts`) meets setup within 0.033 ns but misses the 0.6 ns skew (2.6 ns of arrival spread on `clk_core` at ss) and the 0.40 ns clock slew (1.02 ns at two SRAM clock pins), and global routing has not finished (runs/cts_groute.rst). Routing, the hand-off views and a full sign-off run are still to come.
 - At placement `clk_core` misses by 0.061 ns at ss with aging, on the one combinational path from `in_data` to `in_ready` (runs/place_lanes4.rst). The reconstruction loop arrives at 10.6 ns against its 8 ns aim, with 1.9 ns of slack.
 - The scan shift simulation is not written.
 - Coverage passes its bars but joins CI at RTL freeze. Mutants run in CI and catch 28 of 30 and 19 of 20 in control logic; the three survivors change nothing at the ports (doc/verification.rst).
