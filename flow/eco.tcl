@@ -10,10 +10,27 @@ foreach master $padded_masters {
 }
 
 # PARASITICS FROM THE ROUTE
+# The kit's extraction rules, max at the slow corner and min at the fast one. The
+# platform's pattern rules gave the wide-rule trunks almost no capacitance (8 fF on the
+# 1.7 mm net from the clk_core port buffer, where the kit's rules give 269 fF), which
+# put the routed clock 2.3 ns early and showed 1.35 ns of hold misses that are not there.
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+proc extract_corners {} {
+  global extraction_rules flow_dir
+  foreach {corner kind} {slow max fast min} {
+    extract_parasitics -ext_model_file $extraction_rules.$kind.calibre
+    write_spef $flow_dir/12_eco.$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $flow_dir/12_eco.$corner.spef
+  }
+}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators -format end > /dev/null
+puts "report: 12_eco before slew_violations [sta::max_slew_violation_count] capacitance_violations [sta::max_capacitance_violation_count]"
 
 # CELLS BEFORE THE REPAIR
 set block [ord::get_db_block]
@@ -22,18 +39,43 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# TIMING REPAIR
-# The repair sees extracted parasitics on every net it leaves alone, and keeps every
-# buffer, the detours too. Only new cells, resized cells and those that legalization
-# moves get new wires.
-# The first run stopped here with GRT-0232: the incremental route needs the stage's
-# layer adjustments and must keep going past congestion, as the full route did.
+# LAYERS FOR THE INCREMENTAL ROUTE
+# The first run stopped with GRT-0232: the incremental route needs the stage's layer
+# adjustments and must keep going past congestion, as the full route did.
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 global_route -start_incremental -allow_congestion
-repair_timing -setup -hold -hold_margin 0.05 -skip_buffer_removal
+
+# TIE CELLS
+# Synthesis left single tie cells driving up to 321 pins, at 6.3 ns of slew.
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+
+# CLOCK GATE DRIVE
+# Gates whose output wire runs to a distant subtree root get the stronger gate.
+set strong_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__sdlclkp_2"} continue
+  if {[get_property [get_pins [$inst getName]/GCLK] slew_max] <= 0.30} continue
+  replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__sdlclkp_4
+  incr strong_gates
+}
+puts "report: 12_eco strong_clock_gates $strong_gates"
+
+# ELECTRICAL REPAIR
+# Case analysis keeps repair_design off the test_mode net, which then reached 46 pins
+# from one buf_2. It is lifted for the repair only.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
+# TIMING REPAIR
+# Every buffer is kept, the detours too. Only new cells, resized cells and those that
+# legalization moves get new wires.
+repair_timing -setup -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
 detailed_placement -max_displacement {100 20}
 global_connect
 
@@ -52,7 +94,7 @@ foreach net $changed_nets {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "report: 12_eco rerouted_nets [llength $changed_nets]"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTE OF THE CHANGED NETS
 set route_options [list -output_drc $flow_dir/12_eco.drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
@@ -66,6 +108,8 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "report: 12_eco antenna_nets [check_antennas -report_file $flow_dir/12_eco.antenna.rpt]"
 puts "report: 12_eco router_violations [detailed_route_num_drvs]"
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners
+report_check_types -max_slew -max_capacitance -violators -format end > /dev/null
+puts "report: 12_eco after slew_violations [sta::max_slew_violation_count] capacitance_violations [sta::max_capacitance_violation_count]"
 stage_report 12_eco
 save_stage 12_eco

@@ -91,12 +91,28 @@ SRAMs' typical Liberty view are estimates.
      - 90,601 cells with 6,399 diodes, 47.53%
    * - ``route_detours.rst``, detailed route at 98f9a5d
      - detailed route
-     - +0.520 (``clk_core``, platform extraction)
+     - +0.520 (``clk_core``, platform extraction, which misses the trunks' capacitance)
      - 0
-     - -1.354
+     - -1.354 (same extraction; sign-off's row below)
      - 103 at its start
      - 0 router violations, 4 antenna nets
      - not read
+   * - ``routed_signoff_98f9a5d.rst``, sign-off timing groups on the routed database of 98f9a5d
+     - detailed route
+     - -0.723 (``clk_core``, func, ss, sign-off extraction)
+     - -19.9
+     - +0.088 func; -0.852 shift at ss
+     - 103 at its start
+     - 0 router violations, 4 antenna nets
+     - not read
+   * - ``tree_leaf_balance_trial.rst``, clock tree trial on a copy of d055cfc
+     - clock tree
+     - -0.617 (``clk_core``, clock gate enable)
+     - -1.733
+     - 0.080
+     - not routed
+     - not routed
+     - 85,401 cells, 47.44%
 
 The slacks at placement use parasitics estimated from the placement, and the
 SRAM paths rest on the typical view, so they are estimates. ``clk_pix`` had

@@ -10,15 +10,15 @@ The block is not signed off. The RTL is frozen, and the outline of 3,417 x 2,278
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, func | 13.333 ns (75 MHz) at ss with aging | +0.520 ns slack on the routed database (worst endpoint `in_ready`) | detailed route at 98f9a5d, runs/routed_timing_98f9a5d.txt (estimate: platform extraction, not sign-off) |
-| pixel clock, func | 22.676 ns (44.1 MHz) | +7.82 ns slack on the routed database | detailed route at 98f9a5d (estimate) |
-| core clock, shift | 40 ns (25 MHz) | not measured yet | |
-| hold at ff, unaged | no negative slack | -1.354 ns worst on the routed database; -0.594 ns in `clk_core` (scan inputs of the line buffer read registers), -0.009 ns in `clk_pix` | detailed route at 98f9a5d (estimate); the timing repair stage has not run |
+| core clock, func | 13.333 ns (75 MHz) at ss with aging | -0.723 ns at ss (89 endpoints, transform to reconstruction), +2.933 ns at typical, +3.644 ns at ff | sign-off timing groups on the routed database of 98f9a5d, before the timing repair stage, runs/routed_signoff_98f9a5d.rst |
+| pixel clock, func | 22.676 ns (44.1 MHz) | met; the worst func setup paths are all in `clk_core` | same run |
+| core clock, shift | 40 ns (25 MHz) | setup +2.058 ns at ss; hold -0.852 ns at ss (88 video timing registers), recovery -0.303 ns at ss (`rst_core_n`) | same run |
+| hold at ss and ff | no negative slack | func: +0.193 ns at ss, +0.088 ns at ff; shift: -0.852 ns at ss, -0.269 ns at ff | same run |
 | cycles per block x lanes | at most 48 | 48 (12 cycles at 4 lanes) | `signoff run --only bench` |
 | placed instances | about 37,000 in the requirements, 74,000 planned in the limits | 76,269, and 58,465 taps | placement at d8a33d2 |
 | utilization at RTL freeze | 46% | 45.95% | placement at d8a33d2 |
-| maximum transition | 0.75 ns data, 0.40 ns clock | worst register clock pin 0.294 ns at ss after the tree, 0.165 ns on the routed database | clock tree at d8a33d2, detailed route at 98f9a5d (estimates) |
-| skew in each domain | 0.6 ns | arrival spread 1.424 ns (`clk_core`) and 0.498 ns (`clk_pix`) at ss, 0.557 and 0.213 ns at ff | clock tree at d8a33d2 (estimate) |
+| maximum transition | 0.75 ns data, 0.40 ns clock; sign-off 150 ps at register clock pins at typical | 6,641 pins over at ss (tie cells up to 321 pins, the `test_mode` net), 64 over capacitance; register clock pins 206 ps at typical (230 pins) | sign-off timing groups on the routed database of 98f9a5d |
+| skew in each domain | 0.6 ns | arrival spread 1.424 ns (`clk_core`) and 0.498 ns (`clk_pix`) at ss, 0.557 and 0.213 ns at ff; sign-off's port register skew passes (0.477 ns against 0.5 at ss) | clock tree at d8a33d2 (estimate); sign-off timing groups on the routed database of 98f9a5d |
 | static IR drop per rail | 3% (54 mV) with 6 mW a SRAM | not measured yet | |
 | scan | 8 chains within 10% in length | 8 chains of 1,074 and 1,075 flops, all shifting in simulation | `make scan-shift` on the placed netlist of 393e2b9 |
 | clock trunks | all trunk wire on met3 and met4 at double width and spacing | 84.20% (5,449 um on 71 nets off the rule), FAIL | `scripts/check_trunks.tcl` on the routed database of 98f9a5d, runs/trunks_98f9a5d.txt |
@@ -40,11 +40,11 @@ Closed:
 
 Open:
 
-- The stages after detailed routing (timing repair on the routed database, fill, final database, GDS), the hand-off views and the full sign-off run in both modes have not run yet, so no figure above comes from sign-off's extraction and the block is not signed off. The routed figures come from the platform's extraction rules in an OpenROAD session.
-- Hold misses on the routed database (-1.354 ns worst, -0.594 ns in `clk_core`), which the timing repair stage (12_eco) is written to mend.
+- The timing repair stage (12_eco) now extracts with the kit's rules, as sign-off does, and repairs tie cells, clock gate drive, slew and capacitance, setup and hold (runs/routed_signoff_98f9a5d.rst). Its run, fill, the final database, GDS, the hand-off views and the full sign-off run in both modes have not finished, so the block is not signed off.
+- Sign-off's timing groups on the routed database of 98f9a5d: setup -0.723 ns at ss in func; hold -0.852 ns and recovery -0.303 ns at ss in shift; 6,641 pins over the slew limit; register clock pins at 206 ps at typical against 150 ps. The flow repairs hold in one mode, so the shift-only hold paths of the video timing registers are not repaired.
 - Clock trunks: 84.20% of trunk wire is on met3 and met4 at the wide rule, against all of it. Most of the rest is on met1 and met2 (7,705 um, 2,311 um of it pin access).
 - Global routing still leaves 103 overflows, all but one in layer assignment on met3 and met4. Detailed routing was started from them; the rule of starting only from a clean global route is not met.
-- Skew misses its limit: `clk_core` registers arrive 1.42 ns apart at ss after the tree at d8a33d2, inside the large gated subtrees that the tree builder leaves unbalanced.
+- Skew misses its limit: `clk_core` registers arrive 1.42 ns apart at ss after the tree at d8a33d2. The spread lies between the leaf nets inside the large gated subtrees; a trial that balanced those leaves reached 0.98 ns and broke setup at a clock gate enable (runs/tree_leaf_balance_trial.rst).
 - The locked limits plan 74,000 cells, twice the requirements' 37,000; the item stands in signoff/pending.
 
 ## Documents
