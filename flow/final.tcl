@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/report.tcl
 source flow/clock_report.tcl
-load_design $flow_dir/12_eco.odb
+load_design $flow_dir/13_eco_shift.odb
 set ::clock_tree_built 1
 constrain
 
@@ -13,10 +13,17 @@ global_connect
 check_placement -verbose
 
 # PARASITICS
-# The platform's extraction rules give the stage its own figures. Sign-off extracts
-# again from the kit's rules.
+# The kit's extraction rules, as sign-off uses them. The platform's pattern rules miss
+# the wide-rule trunks' capacitance.
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach {corner kind} {slow max fast min} {
+  extract_parasitics -ext_model_file $extraction_rules.$kind.calibre
+  write_spef $flow_dir/final.$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/final.$corner.spef
+}
 stage_report final
 report_wire_length -summary
 

@@ -113,7 +113,19 @@ $(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.sum
 .PHONY: eco-stage
 eco-stage:
 	$(call run_stage,flow/eco.tcl,12_eco)
-$(eval $(call stage,final,final.tcl,$(FLOW_DIR)/12_eco.odb,flow/clock_report.tcl))
+
+# Hold repair in the shift mode, on the database of the functional repair
+$(FLOW_DIR)/13_eco_shift.sum: private STAGE_SETTINGS = ROUTE_THREADS=$(ROUTE_THREADS) LANES=$(LANES)
+$(FLOW_DIR)/13_eco_shift.sum: $(FLOW_DIR)/12_eco.odb flow/eco_shift.tcl flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_DIR)/grade/grade.tcl FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/13_eco_shift.odb: $(FLOW_DIR)/13_eco_shift.sum
+	$(MAKE) --no-print-directory THREADS=$(ROUTE_THREADS) CPU_SET=$(ROUTE_CPU_SET) eco-shift-stage
+
+.PHONY: eco-shift-stage
+eco-shift-stage:
+	$(call run_stage,flow/eco_shift.tcl,13_eco_shift)
+$(eval $(call stage,final,final.tcl,$(FLOW_DIR)/13_eco_shift.odb,flow/clock_report.tcl))
 
 floorplan: $(FLOW_DIR)/04_pdn.odb
 place: $(FLOW_DIR)/08_detail_place.odb $(FLOW_DIR)/08_detail_place.png
@@ -122,7 +134,7 @@ place: $(FLOW_DIR)/08_detail_place.odb $(FLOW_DIR)/08_detail_place.png
 cts: $(FLOW_DIR)/09_cts.odb
 groute: $(FLOW_DIR)/10_global_route.odb $(FLOW_DIR)/10_global_route_congestion.png
 droute: $(FLOW_DIR)/11_detail_route.odb
-eco: $(FLOW_DIR)/12_eco.odb
+eco: $(FLOW_DIR)/13_eco_shift.odb
 final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 
 # GDS

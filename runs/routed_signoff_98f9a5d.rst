@@ -110,8 +110,14 @@ routed database, in a session without rerouting, read:
      -
      - 295 / 28
 
-Not done: hold in the shift mode and the shift recovery path. The flow times one
-mode, and reading the shift SDC into a second mode of the same session stopped
-on the input delays with reference pins. The clock pin slew at typical needs the
-leaf nets split, which changes the latency balance, so it waits for the next
-tree.
+Hold in the shift mode needs a session of its own, because the flow reads one
+mode a session (reading the shift SDC into a second mode of the same session
+stopped on the input delays with reference pins). A new stage, 13_eco_shift
+(``flow/eco_shift.tcl``), reads the shift mode on the functional repair's database
+and repairs setup and hold there. Its steps, tried on the routed database of
+98f9a5d in a session without rerouting, found 119 endpoints and took worst hold
+in shift from -0.850 ns to +0.011 ns with 31 hold buffers. The shift recovery
+path from ``rst_core_n`` (-0.301 ns in that session) was not repaired there.
+
+The clock pin slew at typical needs the leaf nets split, which changes the
+latency balance, so it waits for the next tree.

@@ -1,0 +1,84 @@
+# The flow times the functional mode, where the video timing registers are a crossing
+# with no hold check. In shift both ends run on clk_core through the test clock mux,
+# and sign-off read up to -0.85 ns of hold there at ss. This stage repairs hold in the
+# shift mode alone, on the database that the functional repair left.
+set ::SIGNOFF_MODE shift
+source flow/load.tcl
+source flow/report.tcl
+source flow/clock_report.tcl
+load_design $flow_dir/12_eco.odb
+set ::clock_tree_built 1
+constrain
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach master $padded_masters {
+  set_placement_padding -masters $master -left 1 -right 1
+}
+
+# PARASITICS FROM THE ROUTE
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+define_process_corner -ext_model_index 0 X
+foreach {corner kind} {slow max fast min} {
+  extract_parasitics -ext_model_file $extraction_rules.$kind.calibre
+  write_spef $flow_dir/13_eco_shift.$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/13_eco_shift.$corner.spef
+}
+puts "report: 13_eco_shift before hold_slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+
+# CELLS BEFORE THE REPAIR
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# HOLD REPAIR IN SHIFT
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -start_incremental -allow_congestion
+repair_timing -setup -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+detailed_placement -max_displacement {100 20}
+global_connect
+
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {$net ni $changed_nets} { lappend changed_nets $net }
+  }
+}
+foreach net $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "report: 13_eco_shift rerouted_nets [llength $changed_nets]"
+global_route -end_incremental -allow_congestion
+
+# DETAILED ROUTE OF THE CHANGED NETS
+set route_options [list -output_drc $flow_dir/13_eco_shift.drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
+detailed_route {*}$route_options
+for {set round 1} {$round <= 3} {incr round} {
+  if {![check_antennas -report_file $flow_dir/13_eco_shift.antenna.rpt]} break
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  global_connect
+  detailed_route {*}$route_options
+}
+puts "report: 13_eco_shift antenna_nets [check_antennas -report_file $flow_dir/13_eco_shift.antenna.rpt]"
+puts "report: 13_eco_shift router_violations [detailed_route_num_drvs]"
+
+foreach {corner kind} {slow max fast min} {
+  extract_parasitics -ext_model_file $extraction_rules.$kind.calibre
+  write_spef $flow_dir/13_eco_shift.$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/13_eco_shift.$corner.spef
+}
+stage_report 13_eco_shift
+save_stage 13_eco_shift
