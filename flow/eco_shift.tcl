@@ -28,9 +28,20 @@ puts "report: 13_eco_shift before hold_slack [format %.3f [sta::time_sta_ui [sta
 
 # CELLS BEFORE THE REPAIR
 set block [ord::get_db_block]
+# A cell counts as changed when it moved, was resized or had a pin joined to another
+# net. Pin swaps leave the cell in place, and the first run of this stage kept their old
+# wires, which the router then refused (DRT-1010).
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $nets]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # HOLD REPAIR IN SHIFT
@@ -47,7 +58,7 @@ global_connect
 set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
