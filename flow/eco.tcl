@@ -45,6 +45,25 @@ proc cell_state {inst} {
   }
   return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $nets]
 }
+proc diagonal_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} { return 0 }
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set last {}
+    }
+    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last] && [lindex $last 0] != [lindex $point 0] && [lindex $last 1] != [lindex $point 1]} { return 1 }
+      set last $point
+    }
+  }
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
@@ -106,6 +125,18 @@ foreach net $changed_nets {
 }
 puts "report: 12_eco rerouted_nets [llength $changed_nets]"
 global_route -end_incremental -allow_congestion
+
+# Some untouched nets came out of the repair with diagonal wire segments, which the
+# router refuses (DRT-1010). Their wires go too, and the router takes them from their
+# guides.
+set diagonal_nets 0
+foreach net [$block getNets] {
+  if {[diagonal_wire $net] && $net ni $changed_nets} {
+    odb::dbWire_destroy [$net getWire]
+    incr diagonal_nets
+  }
+}
+puts "report: 12_eco diagonal_nets $diagonal_nets"
 
 # DETAILED ROUTE OF THE CHANGED NETS
 set route_options [list -output_drc $flow_dir/12_eco.drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
