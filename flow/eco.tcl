@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/report.tcl
 source flow/clock_report.tcl
+source flow/eco_route.tcl
 load_design $flow_dir/11_detail_route.odb
 set ::clock_tree_built 1
 constrain
@@ -139,16 +140,7 @@ foreach net [$block getNets] {
 puts "report: 12_eco diagonal_nets $diagonal_nets"
 
 # DETAILED ROUTE OF THE CHANGED NETS
-set route_options [list -output_drc $flow_dir/12_eco.drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
-detailed_route {*}$route_options
-for {set round 1} {$round <= 3} {incr round} {
-  if {![check_antennas -report_file $flow_dir/12_eco.antenna.rpt]} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  global_connect
-  detailed_route {*}$route_options
-}
-puts "report: 12_eco antenna_nets [check_antennas -report_file $flow_dir/12_eco.antenna.rpt]"
-puts "report: 12_eco router_violations [detailed_route_num_drvs]"
+route_changed_nets 12_eco
 
 extract_corners
 report_check_types -max_slew -max_capacitance -violators -format end > /dev/null

@@ -6,6 +6,7 @@ set ::SIGNOFF_MODE shift
 source flow/load.tcl
 source flow/report.tcl
 source flow/clock_report.tcl
+source flow/eco_route.tcl
 load_design $flow_dir/12_eco.odb
 set ::clock_tree_built 1
 constrain
@@ -104,16 +105,7 @@ foreach net [$block getNets] {
 puts "report: 13_eco_shift diagonal_nets $diagonal_nets"
 
 # DETAILED ROUTE OF THE CHANGED NETS
-set route_options [list -output_drc $flow_dir/13_eco_shift.drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
-detailed_route {*}$route_options
-for {set round 1} {$round <= 3} {incr round} {
-  if {![check_antennas -report_file $flow_dir/13_eco_shift.antenna.rpt]} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  global_connect
-  detailed_route {*}$route_options
-}
-puts "report: 13_eco_shift antenna_nets [check_antennas -report_file $flow_dir/13_eco_shift.antenna.rpt]"
-puts "report: 13_eco_shift router_violations [detailed_route_num_drvs]"
+route_changed_nets 13_eco_shift
 
 foreach {corner kind} {slow max fast min} {
   extract_parasitics -ext_model_file $extraction_rules.$kind.calibre

@@ -104,7 +104,7 @@ detail-route-stage:
 	$(call run_stage,flow/detail_route.tcl,11_detail_route)
 # Timing repair on the routed database, with parasitics extracted from its wires
 $(FLOW_DIR)/12_eco.sum: private STAGE_SETTINGS = ROUTE_THREADS=$(ROUTE_THREADS) LANES=$(LANES)
-$(FLOW_DIR)/12_eco.sum: $(FLOW_DIR)/11_detail_route.odb flow/eco.tcl flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_DIR)/grade/grade.tcl FORCE
+$(FLOW_DIR)/12_eco.sum: $(FLOW_DIR)/11_detail_route.odb flow/eco.tcl flow/eco_route.tcl flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_DIR)/grade/grade.tcl FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.sum
@@ -116,7 +116,7 @@ eco-stage:
 
 # Hold repair in the shift mode, on the database of the functional repair
 $(FLOW_DIR)/13_eco_shift.sum: private STAGE_SETTINGS = ROUTE_THREADS=$(ROUTE_THREADS) LANES=$(LANES)
-$(FLOW_DIR)/13_eco_shift.sum: $(FLOW_DIR)/12_eco.odb flow/eco_shift.tcl flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_DIR)/grade/grade.tcl FORCE
+$(FLOW_DIR)/13_eco_shift.sum: $(FLOW_DIR)/12_eco.odb flow/eco_shift.tcl flow/eco_route.tcl flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_DIR)/grade/grade.tcl FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/13_eco_shift.odb: $(FLOW_DIR)/13_eco_shift.sum
