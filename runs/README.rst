@@ -105,6 +105,14 @@ SRAMs' typical Liberty view are estimates.
      - 103 at its start
      - 0 router violations, 4 antenna nets
      - not read
+   * - ``routed_signoff_98f9a5d.rst``, repair stage 12_eco at 167e293 and b1beb77
+     - repair on the routed database, stopped in detailed route (DRT-1010)
+     - not read
+     - not read
+     - not read
+     - not measured
+     - stopped
+     - not read
    * - ``tree_leaf_balance_trial.rst``, clock tree trial on a copy of d055cfc
      - clock tree
      - -0.617 (``clk_core``, clock gate enable)

@@ -121,3 +121,31 @@ path from ``rst_core_n`` (-0.301 ns in that session) was not repaired there.
 
 The clock pin slew at typical needs the leaf nets split, which changes the
 latency balance, so it waits for the next tree.
+
+Runs of the repair stage
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - nets rerouted
+     - where it stopped
+   * - d055cfc (platform extraction)
+     - none
+     - ``global_route -end_incremental`` without ``-allow_congestion``: GRT-0116
+   * - 167e293
+     - 4,173
+     - detailed route, iteration 0: DRT-1010 (non-orthogonal wire) on nets in
+       the east strip
+   * - b1beb77 (cells with rejoined pins counted too)
+     - 9,947
+     - the same, 43 nets; a scan of every stored wire found no diagonal segment
+       on them (``diagonal_nets 0``)
+
+The router refuses wires that it builds from the stored ones, on nets that the
+repair did not touch. OpenROAD's issue "Detailled Router complains about Non
+orthogonal Routes even though there aren't any" reports the same message as false
+where stored wires hold vias. The stage
+now clears the wires of the nets named in the messages and routes again, up to
+three times (052a872). That run had not finished when this record was written.
