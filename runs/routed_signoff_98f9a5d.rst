@@ -143,9 +143,14 @@ Runs of the repair stage
      - the same, 43 nets; a scan of every stored wire found no diagonal segment
        on them (``diagonal_nets 0``)
 
-The router refuses wires that it builds from the stored ones, on nets that the
-repair did not touch. OpenROAD's issue "Detailled Router complains about Non
-orthogonal Routes even though there aren't any" reports the same message as false
-where stored wires hold vias. The stage
-now clears the wires of the nets named in the messages and routes again, up to
-three times (052a872). That run had not finished when this record was written.
+The router refuses wires on nets that the repair did not touch. OpenROAD's issue
+"Detailled Router complains about Non orthogonal Routes even though there aren't
+any" reports the same message as false where stored wires hold vias. At 052a872
+the stage clears the wires of the nets named in the messages and routes again,
+up to three times. That run cleared 35 nets, then 12, and stopped at the third
+attempt with some of the same nets named again (``u_color/g_row[0].g_column[1].u_blue/net15597``
+among them), so the router builds the refused segments itself while it routes
+them, and clearing wires does not cure it. The failing segments are short jogs of
+0.3 to 0.7 um across a track, near pins in the color, reorder and video output
+areas. The repair stage has therefore not finished a run, and no routed figure
+after repair exists.
