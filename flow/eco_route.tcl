@@ -17,7 +17,9 @@ proc route_changed_nets {stage} {
     close $channel
     set cleared 0
     foreach {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $text] {
-      set net [$block findNet [string map {\\ {}} $name]]
+      # The message escapes brackets as the database stores them, where a name has any
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
       if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
       odb::dbWire_destroy [$net getWire]
       incr cleared
