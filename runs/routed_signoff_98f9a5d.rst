@@ -148,9 +148,10 @@ The router refuses wires on nets that the repair did not touch. OpenROAD's issue
 any" reports the same message as false where stored wires hold vias. At 052a872
 the stage clears the wires of the nets named in the messages and routes again,
 up to three times. That run cleared 35 nets, then 12, and stopped at the third
-attempt with some of the same nets named again (``u_color/g_row[0].g_column[1].u_blue/net15597``
-among them), so the router builds the refused segments itself while it routes
-them, and clearing wires does not cure it. The failing segments are short jogs of
-0.3 to 0.7 um across a track, near pins in the color, reorder and video output
-areas. The repair stage has therefore not finished a run, and no routed figure
-after repair exists.
+attempt with some nets named again. Those were the nets with brackets in their
+names, which the messages print escaped as the database stores them, and the
+stage had looked them up without the escapes, so their wires were never cleared
+(fdbb92d finds them). The failing segments are short jogs of 0.3 to 0.7 um across
+a track, near pins in the color, reorder and video output areas. The repair stage
+had not finished a run when this record was written, and no routed figure after
+repair exists.
