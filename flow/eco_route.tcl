@@ -1,7 +1,8 @@
 # Detailed route of the nets that a repair stage left without wires, then antenna repair.
 # The router stopped twice with DRT-1010 (a diagonal wire) on nets that the repair had
 # not touched and whose stored wires hold no diagonal segment. Those nets lose their
-# wires and the route starts again, up to three times.
+# wires and the route starts again. Three attempts named 49, 16 and 8 nets, so up to
+# eight are allowed.
 proc route_changed_nets {stage} {
   global flow_dir
   set block [ord::get_db_block]
@@ -9,7 +10,7 @@ proc route_changed_nets {stage} {
   for {set attempt 1} {1} {incr attempt} {
     set log_start [file size $flow_dir/$stage.log]
     if {![catch {detailed_route {*}$route_options} message]} break
-    if {$attempt == 3 || ![string match *DRT-1010* $message]} { error $message }
+    if {$attempt == 8 || ![string match *DRT-1010* $message]} { error $message }
     flush stdout
     set channel [open $flow_dir/$stage.log r]
     seek $channel $log_start

@@ -151,7 +151,9 @@ up to three times. That run cleared 35 nets, then 12, and stopped at the third
 attempt with some nets named again. Those were the nets with brackets in their
 names, which the messages print escaped as the database stores them, and the
 stage had looked them up without the escapes, so their wires were never cleared
-(fdbb92d finds them). The failing segments are short jogs of 0.3 to 0.7 um across
+(fdbb92d finds them). The run at fdbb92d then cleared 49 nets, 16 and stopped at
+its third attempt on 8, only one of them named before, so the count falls with
+each attempt; the stage now allows eight. The failing segments are short jogs of 0.3 to 0.7 um across
 a track, near pins in the color, reorder and video output areas. The repair stage
 had not finished a run when this record was written, and no routed figure after
 repair exists.
