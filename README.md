@@ -40,7 +40,7 @@ Closed:
 
 Open:
 
-- The timing repair stages now extract with the kit's rules, as sign-off does. 12_eco repairs tie cells, clock gate drive, slew and capacitance, setup and hold in the functional mode, and 13_eco_shift repairs hold in the shift mode (runs/routed_signoff_98f9a5d.rst). Every run of 12_eco so far stopped in its detailed route on DRT-1010 (a diagonal wire on nets that the repair had not touched). The stage clears those nets' wires and routes again; its last run missed the nets with brackets in their names, now fixed. A finished run, fill, the final database, GDS, the hand-off views and the full sign-off run in both modes have not finished, so the block is not signed off.
+- The timing repair stages now extract with the kit's rules, as sign-off does. 12_eco repairs tie cells, clock gate drive, slew and capacitance, setup and hold in the functional mode, and 13_eco_shift repairs hold in the shift mode (runs/routed_signoff_98f9a5d.rst). Every run of 12_eco so far stopped in its detailed route on DRT-1010 (a diagonal wire on nets that the repair had not touched). The stage clears those nets' wires and routes again. Its last run named 49, 16 and 8 nets in its three attempts; eight attempts are now allowed. A finished run, fill, the final database, GDS, the hand-off views and the full sign-off run in both modes have not finished, so the block is not signed off.
 - Sign-off's timing groups on the routed database of 98f9a5d: setup -0.723 ns at ss in func; hold -0.852 ns and recovery -0.303 ns at ss in shift; 6,641 pins over the slew limit; register clock pins at 206 ps at typical against 150 ps. The shift-only hold paths of the video timing registers are what 13_eco_shift is for.
 - Clock trunks: 84.20% of trunk wire is on met3 and met4 at the wide rule, against all of it. Most of the rest is on met1 and met2 (7,705 um, 2,311 um of it pin access).
 - Global routing still leaves 103 overflows, all but one in layer assignment on met3 and met4. Detailed routing was started from them; the rule of starting only from a clean global route is not met.
