@@ -11,23 +11,15 @@ foreach master $padded_masters {
 }
 
 # PARASITICS FROM THE ROUTE
-# The kit's extraction rules, max at the slow corner and min at the fast one. The
-# platform's pattern rules gave the wide-rule trunks almost no capacitance (8 fF on the
-# 1.7 mm net from the clk_core port buffer, where the kit's rules give 269 fF), which
-# put the routed clock 2.3 ns early and showed 1.35 ns of hold misses that are not there.
-set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-proc extract_corners {} {
-  global extraction_rules flow_dir
-  foreach {corner kind} {slow max fast min} {
-    extract_parasitics -ext_model_file $extraction_rules.$kind.calibre
-    write_spef $flow_dir/12_eco.$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $flow_dir/12_eco.$corner.spef
-  }
+# The kit's extraction rules, as sign-off uses them. The platform's pattern rules gave
+# the wide-rule trunks almost no capacitance (8 fF on the 1.7 mm net from the clk_core
+# port buffer, where the kit's rules give 269 fF), which put the routed clock 2.3 ns
+# early and showed 1.35 ns of hold misses that are not there. The routed database is
+# extracted in a session of its own (flow/extract.tcl), since the detailed router
+# misreads the wires that the extractor leaves.
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/11_detail_route.$corner.spef
 }
-define_process_corner -ext_model_index 0 X
-extract_corners
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators -format end > /dev/null
@@ -45,25 +37,6 @@ proc cell_state {inst} {
     lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
   }
   return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $nets]
-}
-proc diagonal_wire {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return 0 }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set last {}
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} { return 0 }
-    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set last {}
-    }
-    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $last] && [lindex $last 0] != [lindex $point 0] && [lindex $last 1] != [lindex $point 1]} { return 1 }
-      set last $point
-    }
-  }
 }
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -127,23 +100,23 @@ foreach net $changed_nets {
 puts "report: 12_eco rerouted_nets [llength $changed_nets]"
 global_route -end_incremental -allow_congestion
 
-# Some untouched nets came out of the repair with diagonal wire segments, which the
-# router refuses (DRT-1010). Their wires go too, and the router takes them from their
-# guides.
-set diagonal_nets 0
-foreach net [$block getNets] {
-  if {[diagonal_wire $net] && $net ni $changed_nets} {
-    odb::dbWire_destroy [$net getWire]
-    incr diagonal_nets
-  }
-}
-puts "report: 12_eco diagonal_nets $diagonal_nets"
-
 # DETAILED ROUTE OF THE CHANGED NETS
 route_changed_nets 12_eco
+write_db $flow_dir/12_eco.odb.partial
 
-extract_corners
+# PARASITICS AFTER THE REPAIR
+# Extraction follows the save, so that the next repair stage routes on the router's own
+# wires.
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+define_process_corner -ext_model_index 0 X
+foreach {corner kind} {slow max fast min} {
+  extract_parasitics -ext_model_file $extraction_rules.$kind.calibre
+  write_spef $flow_dir/12_eco.$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/12_eco.$corner.spef
+}
 report_check_types -max_slew -max_capacitance -violators -format end > /dev/null
 puts "report: 12_eco after slew_violations [sta::max_slew_violation_count] capacitance_violations [sta::max_capacitance_violation_count]"
 stage_report 12_eco
-save_stage 12_eco
+file rename -force $flow_dir/12_eco.odb.partial $flow_dir/12_eco.odb

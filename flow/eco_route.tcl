@@ -1,8 +1,7 @@
 # Detailed route of the nets that a repair stage left without wires, then antenna repair.
-# The router stopped twice with DRT-1010 (a diagonal wire) on nets that the repair had
-# not touched and whose stored wires hold no diagonal segment. Those nets lose their
-# wires and the route starts again. Three attempts named 49, 16 and 8 nets, so up to
-# eight are allowed.
+# Where the router refuses a stored wire as diagonal (DRT-1010) or finds no access point
+# on a pin of a cell that the repair left alone (DRT-1231), those nets lose their wires
+# and the route starts again, up to eight times.
 proc route_changed_nets {stage} {
   global flow_dir
   set block [ord::get_db_block]
@@ -10,22 +9,36 @@ proc route_changed_nets {stage} {
   for {set attempt 1} {1} {incr attempt} {
     set log_start [file size $flow_dir/$stage.log]
     if {![catch {detailed_route {*}$route_options} message]} break
-    if {$attempt == 8 || ![string match *DRT-1010* $message]} { error $message }
+    if {$attempt == 8 || ![regexp {DRT-1010|DRT-1231} $message]} { error $message }
     flush stdout
     set channel [open $flow_dir/$stage.log r]
     seek $channel $log_start
     set text [read $channel]
     close $channel
-    set cleared 0
+    set nets {}
+    # The messages escape brackets as the database stores them, where a name has any
     foreach {line name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $text] {
-      # The message escapes brackets as the database stores them, where a name has any
       set net [$block findNet $name]
       if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      if {$net ne "NULL"} { lappend nets $net }
+    }
+    foreach {line name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+      if {$inst eq "NULL"} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+      }
+    }
+    set cleared 0
+    foreach net [lsort -unique $nets] {
+      if {[$net getWire] eq "NULL"} continue
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
-    puts "report: $stage attempt $attempt stopped on DRT-1010, wires cleared on $cleared nets"
+    puts "report: $stage attempt $attempt stopped on DRT-1010 or DRT-1231, wires cleared on $cleared nets"
     if {!$cleared} { error $message }
   }
   for {set round 1} {$round <= 3} {incr round} {

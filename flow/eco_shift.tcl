@@ -16,14 +16,9 @@ foreach master $padded_masters {
 }
 
 # PARASITICS FROM THE ROUTE
-set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-define_process_corner -ext_model_index 0 X
-foreach {corner kind} {slow max fast min} {
-  extract_parasitics -ext_model_file $extraction_rules.$kind.calibre
-  write_spef $flow_dir/13_eco_shift.$corner.spef
-}
+# As the functional repair extracted them after its save
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/13_eco_shift.$corner.spef
+  read_spef -corner $corner $flow_dir/12_eco.$corner.spef
 }
 puts "report: 13_eco_shift before hold_slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
 
@@ -39,25 +34,6 @@ proc cell_state {inst} {
     lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
   }
   return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $nets]
-}
-proc diagonal_wire {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return 0 }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set last {}
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $odb::dbWireDecoder_END_DECODE} { return 0 }
-    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-      set last {}
-    }
-    if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {[llength $last] && [lindex $last 0] != [lindex $point 0] && [lindex $last 1] != [lindex $point 1]} { return 1 }
-      set last $point
-    }
-  }
 }
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -92,21 +68,13 @@ foreach net $changed_nets {
 puts "report: 13_eco_shift rerouted_nets [llength $changed_nets]"
 global_route -end_incremental -allow_congestion
 
-# Some untouched nets came out of the repair with diagonal wire segments, which the
-# router refuses (DRT-1010). Their wires go too, and the router takes them from their
-# guides.
-set diagonal_nets 0
-foreach net [$block getNets] {
-  if {[diagonal_wire $net] && $net ni $changed_nets} {
-    odb::dbWire_destroy [$net getWire]
-    incr diagonal_nets
-  }
-}
-puts "report: 13_eco_shift diagonal_nets $diagonal_nets"
-
 # DETAILED ROUTE OF THE CHANGED NETS
 route_changed_nets 13_eco_shift
+write_db $flow_dir/13_eco_shift.odb.partial
 
+# PARASITICS AFTER THE REPAIR
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+define_process_corner -ext_model_index 0 X
 foreach {corner kind} {slow max fast min} {
   extract_parasitics -ext_model_file $extraction_rules.$kind.calibre
   write_spef $flow_dir/13_eco_shift.$corner.spef
@@ -115,4 +83,4 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/13_eco_shift.$corner.spef
 }
 stage_report 13_eco_shift
-save_stage 13_eco_shift
+file rename -force $flow_dir/13_eco_shift.odb.partial $flow_dir/13_eco_shift.odb

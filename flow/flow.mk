@@ -31,7 +31,7 @@ endef
 
 # run one openroad stage script, keeping its log beside the database
 define run_stage
-	cd $(VDEC_ROOT) && $(STAGE_ENV) taskset -c $(CPU_SET) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit \
+	cd $(VDEC_ROOT) && $(STAGE_ENV) $(3) taskset -c $(CPU_SET) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit \
 	  $(1) > $(FLOW_ABS)/$(2).log 2>&1 || { tail -30 $(FLOW_ABS)/$(2).log; exit 1; }
 	@grep -h "^report:" $(FLOW_ABS)/$(2).log || true
 endef
@@ -104,7 +104,7 @@ detail-route-stage:
 	$(call run_stage,flow/detail_route.tcl,11_detail_route)
 # Timing repair on the routed database, with parasitics extracted from its wires
 $(FLOW_DIR)/12_eco.sum: private STAGE_SETTINGS = ROUTE_THREADS=$(ROUTE_THREADS) LANES=$(LANES)
-$(FLOW_DIR)/12_eco.sum: $(FLOW_DIR)/11_detail_route.odb flow/eco.tcl flow/eco_route.tcl flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_DIR)/grade/grade.tcl FORCE
+$(FLOW_DIR)/12_eco.sum: $(FLOW_DIR)/11_detail_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_DIR)/grade/grade.tcl FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.sum
@@ -112,6 +112,7 @@ $(FLOW_DIR)/12_eco.odb: $(FLOW_DIR)/12_eco.sum
 
 .PHONY: eco-stage
 eco-stage:
+	$(call run_stage,flow/extract.tcl,11_extract,STAGE=11_detail_route)
 	$(call run_stage,flow/eco.tcl,12_eco)
 
 # Hold repair in the shift mode, on the database of the functional repair

@@ -86,3 +86,21 @@ reason = "Return FIFO words, read by the core only where the synchronized write 
 scheme = "qualified"
 from = ["*active_timing*"]
 reason = "Video timing registers, held while the update request is high and taken by the pixel side only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_vout.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "A scan chain may end on a pixel-side register. Its scan_out port is read only in shift, where every register runs on clk_core; in func the tester ignores it"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from one clock tree to the other"
+
+[[allow]]
+what = "constant_output"
+names = ["st_data[5]", "st_data[6]", "st_data[7]", "st_data[8]", "st_data[9]", "st_data[10]", "st_data[11]", "st_data[12]", "st_data[13]", "st_data[14]", "st_data[30]", "st_data[31]"]
+reason = "Status detail bits 14 to 5 are zero in every status word, and the two status codes (1 and 2) leave code bits 31 and 30 at zero"

@@ -1,0 +1,63 @@
+Repair stage reroute and the extracted wires
+============================================
+
+Every run of the timing repair stage (12_eco) before this one stopped in its
+detailed route with DRT-1010 on nets that the repair had not touched:
+
+::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(25.53, 1005.55) end=(28.98, 1005.89), layer met2 on net net18231
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(3416.42, 1159.06) end=(3416.19, 1159.74), layer met3 on net pix_data[42]
+
+Clearing the named nets and routing again named 49, 16, 8 and then 36 new
+nets in four attempts (run at 8d52f03), so the count was not falling. Each
+attempt names only the nets that the router's threads meet before the error
+stops them.
+
+Cause
+-----
+
+The stage extracted the routed database in its own session before the repair.
+The extractor rewrites every wire as ordered paths of several points, and the
+router reads a turn that is followed by an extended point as one segment from
+the first point to the last. We read the wires of 11_detail_route.odb with a
+short OpenROAD script, before and after `extract_parasitics` with the kit's
+max rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wires
+     - nets with paths of more than two points
+     - nets with an extended point after a turn
+   * - as the router wrote them
+     - 0
+     - 0
+   * - after extraction
+     - 52,160
+     - 525
+
+All eight nets of the third attempt are among the 525.
+
+The same rewrite also reached the hand-off. A full `signoff run` on a trial
+final database (fill and extraction on 11_detail_route.odb, with the final
+stage's script of 17d0aa7) failed `routing` and `drc` on 1,718 met3 wire ends
+below the minimum area (m3.6, 0.240 um2), while `signoff run --only routing`
+on 11_detail_route.odb itself passed all six items.
+
+Fix
+---
+
+- The routed database is extracted by flow/extract.tcl, in a session of its
+  own, and 12_eco reads those SPEF files.
+- 12_eco and 13_eco_shift write their database before they extract, so that
+  the next stage routes on the router's own wires.
+- The final stage writes its database, DEF and netlist before it extracts.
+- The reroute also clears the nets of a cell whose pin the router finds no
+  access point for (DRT-1231). The first run with the fix stopped there, on
+  one pin of a register in the receiver that the repair had not moved.
+
+The same trial sign-off run found 26 met5 vertices off the 5 nm grid (x.1b):
+the 13 VDD straps that stop at the corner keep-out, whose edge lies at a sixth
+of the block height (1,898.333 um). The final stage now pulls those strap ends
+back onto the grid. The floorplan still places the keep-out's edge off the grid.
