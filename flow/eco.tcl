@@ -97,10 +97,19 @@ foreach net $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "report: 12_eco rerouted_nets [llength $changed_nets]"
+puts "report: 12_eco changed_nets [llength $changed_nets]"
 global_route -end_incremental -allow_congestion
 
-# DETAILED ROUTE OF THE CHANGED NETS
+# FULL DETAILED ROUTE
+# Routed around the old wires, the 9,947 changed nets stopped at 15,887 violations,
+# most of them shorts against clock and untouched nets that the router did not rip up.
+# Every signal net loses its wires and is routed again from the global route.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+
 route_changed_nets 12_eco
 write_db $flow_dir/12_eco.odb.partial
 

@@ -48,7 +48,20 @@ set_global_routing_layer_adjustment met4 0.1
 global_route -start_incremental -allow_congestion
 repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
+# Cells that kept their master and place are locked while the new ones are legalized,
+# so that the route changes only around the repair.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lrange [dict get $before $name] 0 2] ne [lrange [cell_state $inst] 0 2]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
 detailed_placement -max_displacement {100 20}
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 set changed_nets {}

@@ -57,6 +57,31 @@ Fix
   access point for (DRT-1231). The first run with the fix stopped there, on
   one pin of a register in the receiver that the repair had not moved.
 
+Incremental route of the changed nets
+-------------------------------------
+
+With the wires read correctly (run at 9a44213), the route of the 9,947 nets
+that the repair changed started from 40,619 violations, fell to 15,916 by the
+fifth iteration and then stayed at 15,887 to the 64th, each late iteration
+taking about 15 s:
+
+::
+
+   Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+   Metal Spacing        0   1305      0    467      0   3549      0    246
+   Short                3   4152      3   2902      2   1969      9   1233
+
+Of the 15,629 entries in the router's report, 11,836 name two nets and 107 a
+net and a cell. They touch 7,287 nets. The nets named most are the supplies
+(VDD 220, VSS 290) and the clock nets, which carry the wide rule
+(clknet_4_2__leaf_clk_core 100, clknet_2_1_0_pixel_clock 100). The run was
+stopped in its antenna rounds.
+
+The repair stage now routes every signal net again from the global route, as
+the detailed route stage does, and 13_eco_shift locks every cell that kept
+its master and place while it legalizes its new cells, so that its route
+stays near the repair.
+
 The same trial sign-off run found 26 met5 vertices off the 5 nm grid (x.1b):
 the 13 VDD straps that stop at the corner keep-out, whose edge lies at a sixth
 of the block height (1,898.333 um). The final stage now pulls those strap ends
