@@ -7,9 +7,20 @@ constrain
 
 # MANUFACTURING GRID
 # The corner keep-out is a sixth of the block height, so the met5 straps that stop at
-# it end off the 5 nm grid (x.1b). Their ends are pulled back onto the grid.
+# it, and the supply pin shapes over them, end off the 5 nm grid (x.1b). Their ends
+# are pulled back onto the grid.
 set block [ord::get_db_block]
 set grid [[ord::get_db_tech] getManufacturingGrid]
+proc inside_grid {bounds grid} {
+  set inside {}
+  foreach value $bounds side {low low high high} {
+    set rest [expr {$value % $grid}]
+    if {$rest && $side eq "low"} { set value [expr {$value + $grid - $rest}] }
+    if {$rest && $side eq "high"} { set value [expr {$value - $rest}] }
+    lappend inside $value
+  }
+  return $inside
+}
 set snapped_boxes 0
 foreach net [$block getNets] {
   if {![$net isSpecial]} continue
@@ -17,13 +28,7 @@ foreach net [$block getNets] {
     foreach box [$swire getWires] {
       if {[$box isVia]} continue
       set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      set inside {}
-      foreach value $bounds side {low low high high} {
-        set rest [expr {$value % $grid}]
-        if {$rest && $side eq "low"} { set value [expr {$value + $grid - $rest}] }
-        if {$rest && $side eq "high"} { set value [expr {$value - $rest}] }
-        lappend inside $value
-      }
+      set inside [inside_grid $bounds $grid]
       if {$inside eq $bounds} continue
       set type [$box getWireShapeType]
       set layer [$box getTechLayer]
@@ -31,6 +36,27 @@ foreach net [$block getNets] {
       odb::dbSBox_create $swire $layer {*}$inside $type
       incr snapped_boxes
     }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set shapes {}
+    set off_grid 0
+    foreach box [$bpin getBoxes] {
+      set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set inside [inside_grid $bounds $grid]
+      if {$inside ne $bounds} { incr off_grid }
+      lappend shapes [$box getTechLayer] $inside
+    }
+    if {!$off_grid} continue
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach {layer inside} $shapes {
+      odb::dbBox_create $pin $layer {*}$inside
+    }
+    $pin setPlacementStatus $status
+    incr snapped_boxes $off_grid
   }
 }
 puts "report: final snapped_supply_boxes $snapped_boxes"
