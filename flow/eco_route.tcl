@@ -1,3 +1,18 @@
+# The incremental global route runs with -allow_congestion, so the guides that antenna
+# repair writes back carry congestion marks, which the detailed router refuses
+# (DRT-0352) although it routed the same guides to no violation before. The marks go.
+proc clear_guide_congestion {} {
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} continue
+      set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+      $copy setIsJumper [$guide isJumper]
+      $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+    }
+  }
+}
+
 # Detailed route of the nets that a repair stage left without wires, then antenna repair.
 # Where the router refuses a stored wire as diagonal (DRT-1010) or finds no access point
 # on a pin of a cell that the repair left alone (DRT-1231), those nets lose their wires
@@ -45,6 +60,7 @@ proc route_changed_nets {stage} {
     if {![check_antennas -report_file $flow_dir/$stage.antenna.rpt]} break
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     global_connect
+    clear_guide_congestion
     detailed_route {*}$route_options
   }
   puts "report: $stage antenna_nets [check_antennas -report_file $flow_dir/$stage.antenna.rpt]"

@@ -121,6 +121,22 @@ SRAMs' typical Liberty view are estimates.
      - not routed
      - not routed
      - 85,401 cells, 47.44%
+   * - ``repair_reroute.rst``, repair stage 12_eco at 8d52f03 and 9a44213
+     - repair on the routed database, stopped in detailed route (DRT-1010 at 8d52f03; 15,887 violations from the incremental route at 9a44213)
+     - not read
+     - not read
+     - not read
+     - not measured
+     - 15,887 router violations
+     - not read
+   * - ``final_signoff_11_detail_route.rst``, full sign-off on the final stage made from 11_detail_route of 98f9a5d, at 7da2ff8
+     - final database and GDS, no timing repair
+     - -0.723 (``clk_core``, func, ss, sign-off extraction)
+     - -19.9
+     - +0.088 func; -0.269 shift
+     - 103 at its start
+     - 0 routing check items; DRC 26 (met5 off grid); LVS pass
+     - 725,299 of cells
 
 The slacks at placement use parasitics estimated from the placement, and the
 SRAM paths rest on the typical view, so they are estimates. ``clk_pix`` had

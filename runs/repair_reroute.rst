@@ -86,3 +86,22 @@ The same trial sign-off run found 26 met5 vertices off the 5 nm grid (x.1b):
 the 13 VDD straps that stop at the corner keep-out, whose edge lies at a sixth
 of the block height (1,898.333 um). The final stage now pulls those strap ends
 back onto the grid. The floorplan still places the keep-out's edge off the grid.
+
+Full detailed route
+-------------------
+
+The run at 7da2ff8 routed every signal net again from the incremental global
+route. Its first detailed route went from 49,393 violations at the first
+iteration to 0 in 43 minutes at eight threads, close to the detailed route
+stage's own 49,917 and 70 minutes. Antenna repair then found 98 nets over the
+ratio and inserted 653 diodes, and the next detailed route stopped at once:
+
+::
+
+   [ERROR DRT-0352] Input route guides are congested.
+
+The incremental global route runs with -allow_congestion, and antenna repair
+writes the guides back with their congestion marks, which the router refuses.
+The routed database was not saved before the antenna rounds, so the run was
+lost. The stage now clears the marks after each antenna repair, since the
+router had routed the same guides to no violation.

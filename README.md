@@ -10,20 +10,20 @@ The block is not signed off. The RTL is frozen, and the outline of 3,417 x 2,278
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, func | 13.333 ns (75 MHz) at ss with aging | -0.723 ns at ss (89 endpoints, transform to reconstruction), +2.933 ns at typical, +3.644 ns at ff | sign-off timing groups on the routed database of 98f9a5d, before the timing repair stage, runs/routed_signoff_98f9a5d.rst |
-| pixel clock, func | 22.676 ns (44.1 MHz) | met; the worst func setup paths are all in `clk_core` | same run |
-| core clock, shift | 40 ns (25 MHz) | setup +2.058 ns at ss; hold -0.852 ns at ss (88 video timing registers), recovery -0.303 ns at ss (`rst_core_n`) | same run |
-| hold at ss and ff | no negative slack | func: +0.193 ns at ss, +0.088 ns at ff; shift: -0.852 ns at ss, -0.269 ns at ff | same run |
-| cycles per block x lanes | at most 48 | 48 (12 cycles at 4 lanes) | `signoff run --only bench` |
+| core clock, func | 13.333 ns (75 MHz) at ss with aging | -0.723 ns at ss (89 endpoints, transform to reconstruction), +1.282 ns at typical, +1.657 ns at ff | full sign-off on the final database made from the routed database of 98f9a5d, before timing repair, runs/final_signoff_11_detail_route.rst |
+| pixel clock, func | 22.676 ns (44.1 MHz) | +7.858 ns at ss | same run |
+| core clock, shift | 40 ns (25 MHz) | setup +15.965 ns at ss; hold -0.852 ns at ss (88 video timing registers), recovery -0.303 ns at ss (`rst_core_n`) | same run |
+| hold at ss and ff | no negative slack | func: +0.194 ns at ss, +0.088 ns at ff; shift: -0.852 ns at ss, -0.269 ns at ff | same run |
+| cycles per block x lanes | at most 48 | 48 (12 cycles at 4 lanes) | same run (bench) |
 | placed instances | about 37,000 in the requirements, 74,000 planned in the limits | 76,269, and 58,465 taps | placement at d8a33d2 |
 | utilization at RTL freeze | 46% | 45.95% | placement at d8a33d2 |
-| maximum transition | 0.75 ns data, 0.40 ns clock; sign-off 150 ps at register clock pins at typical | 6,641 pins over at ss (tie cells up to 321 pins, the `test_mode` net), 64 over capacitance; register clock pins 206 ps at typical (230 pins) | sign-off timing groups on the routed database of 98f9a5d |
-| skew in each domain | 0.6 ns | arrival spread 1.424 ns (`clk_core`) and 0.498 ns (`clk_pix`) at ss, 0.557 and 0.213 ns at ff; sign-off's port register skew passes (0.477 ns against 0.5 at ss) | clock tree at d8a33d2 (estimate); sign-off timing groups on the routed database of 98f9a5d |
-| static IR drop per rail | 3% (54 mV) with 6 mW a SRAM | not measured yet | |
+| maximum transition | 0.75 ns data, 0.40 ns clock; sign-off 150 ps at register clock pins at typical | 6,641 pins over at ss (tie cells up to 321 pins, the `test_mode` net), 64 over capacitance; register clock pins 206 ps at typical (230 pins) | full sign-off run above |
+| skew in each domain | 0.6 ns | arrival spread 1.424 ns (`clk_core`) and 0.498 ns (`clk_pix`) at ss, 0.557 and 0.213 ns at ff; sign-off's port register skew passes | clock tree at d8a33d2 (estimate); full sign-off run above |
+| static IR drop per rail | 3% (54 mV) with 6 mW a SRAM | 8.13 mV (0.45%) on VDD, 7.92 mV (0.44%) on VSS, fed at the met5 strap ends on the west and east edges | full sign-off run above |
 | scan | 8 chains within 10% in length | 8 chains of 1,074 and 1,075 flops, all shifting in simulation | `make scan-shift` on the placed netlist of 393e2b9 |
 | clock trunks | all trunk wire on met3 and met4 at double width and spacing | 84.20% (5,449 um on 71 nets off the rule), FAIL | `scripts/check_trunks.tcl` on the routed database of 98f9a5d, runs/trunks_98f9a5d.txt |
 | global route overflow | none | 103 after 10 passes (1 in two dimensions) | global route at d8a33d2 |
-| detailed route | no violation | 0 router violations after the first pass and after each of three antenna rounds, 4 nets still over the antenna ratio | detailed route at 98f9a5d (stage log) |
+| routing, DRC and LVS | no violation | 0 router violations; sign-off's routing check and LVS pass; DRC 26 met5 vertices off the grid at the corner keep-out, 4 nets over the antenna ratio | full sign-off run above |
 
 Figures that rest on the SRAMs are estimates, because the SRAMs have a typical Liberty view only. Every figure names the run in `runs/` that made it.
 
@@ -36,15 +36,17 @@ Closed:
 - The bench, whose 11 runs pass on the RTL at four lanes. Coverage passes its 90% bars for lines and branches and runs in CI with the mutants (28 of 30 and 19 of 20 in control logic caught).
 - RTL freeze, with the outline computed from the measured cell area (doc/spec.rst, section Floorplan).
 - The scan shift simulation (`make scan-shift`) and the project's checks of utilization, skew, clock slew and trunk layers, each with a test on a bad input.
-- Global routing at d8a33d2 converges: 103 overflows after ten passes, one of them in the two-dimensional route (runs/route_detours.rst). Detailed routing from it reached zero router violations in its first pass (8 iterations, about 70 minutes at 8 threads), and each of the three antenna rounds that followed again ended at zero (133, 22 and 11 nets with antenna violations before the rounds, 4 after).
+- Detailed routing at 98f9a5d: 0 router violations. A full `signoff run` on the final database made from it passes 24 groups, among them equivalence, crossings, routing, LVS, the power grid and IR drop (runs/final_signoff_11_detail_route.rst).
 
 Open:
 
-- The timing repair stages now extract with the kit's rules, as sign-off does. 12_eco repairs tie cells, clock gate drive, slew and capacitance, setup and hold in the functional mode, and 13_eco_shift repairs hold in the shift mode (runs/routed_signoff_98f9a5d.rst). Every run of 12_eco so far stopped in its detailed route on DRT-1010 (a diagonal wire on nets that the repair had not touched). The stage clears those nets' wires and routes again. Its last run named 49, 16 and 8 nets in its three attempts; eight attempts are now allowed. A finished run, fill, the final database, GDS, the hand-off views and the full sign-off run in both modes have not finished, so the block is not signed off.
-- Sign-off's timing groups on the routed database of 98f9a5d: setup -0.723 ns at ss in func; hold -0.852 ns and recovery -0.303 ns at ss in shift; 6,641 pins over the slew limit; register clock pins at 206 ps at typical against 150 ps. The shift-only hold paths of the video timing registers are what 13_eco_shift is for.
+- Timing repair on the routed database. Extraction rewrites the wires into paths that the router misreads (DRT-1010), which stopped every earlier run, so the routed database is now extracted in a session of its own. Routed around the old wires, the 9,947 nets that the repair changed then stopped at 15,887 router violations, so 12_eco now routes every signal net again (runs/repair_reroute.rst). That run had reached 0 router violations in its first detailed route and was in its antenna rounds when this state was written. 13_eco_shift, the final database and GDS made from them, and the sign-off run on them have not run.
+- Sign-off misses on the final database made before repair: setup -0.723 ns at ss in func; hold down to -0.852 ns and recovery -0.303 ns at ss in shift; 6,641 pins over the slew limit; register clock pins at 206 ps at typical against 150 ps; 4 antenna nets; 26 off-grid met5 vertices, which the final stage now snaps (a DRC run to confirm was under way). Each stands in signoff/pending.
+- Clock slew at typical: the 230 pins hang on the transform's group clock leaves, where one clkbuf_16 drives 11 to 18 registers over a long leaf net.
 - Clock trunks: 84.20% of trunk wire is on met3 and met4 at the wide rule, against all of it. Most of the rest is on met1 and met2 (7,705 um, 2,311 um of it pin access).
 - Global routing still leaves 103 overflows, all but one in layer assignment on met3 and met4. Detailed routing was started from them; the rule of starting only from a clean global route is not met.
 - Skew misses its limit: `clk_core` registers arrive 1.42 ns apart at ss after the tree at d8a33d2. The spread lies between the leaf nets inside the large gated subtrees; a trial that balanced those leaves reached 0.98 ns and broke setup at a clock gate enable (runs/tree_leaf_balance_trial.rst).
+- The corner keep-out's edge lies off the 5 nm grid (a sixth of the block height); the final stage pulls the strap and pin ends onto the grid, and the floorplan still places the keep-out so.
 - The locked limits plan 74,000 cells, twice the requirements' 37,000; the item stands in signoff/pending.
 
 ## Documents
