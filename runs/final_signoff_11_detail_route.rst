@@ -57,8 +57,33 @@ Two earlier attempts at this run decided the final stage's order:
 - The 26 off-grid met5 vertices lie at x = 3,035.733 um, where the VDD straps
   and the VDD pin shapes over them stop at the corner keep-out. The final
   stage pulled the straps onto the grid in this run, but not the pin shapes,
-  which the stream draws on the same layer. It now snaps both (c25745d); a
-  drc run on a final database made so is recorded in the table of runs.
+  which the stream draws on the same layer. It now snaps both (c25745d).
+  `signoff run --only drc` on a final database made so from the same routed
+  database passed every DRC item.
 
-Not run here: the timing repair stages, the project's own checks on this
-database (`make signoff-own`), and the hand-off views.
+The project's own checks on that final database, with the final stage's
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - `make check-skew`
+     - FAIL: `clk_core` spreads 1.407 ns at ss and 0.475 ns at ff, `clk_pix`
+       0.481 and 0.177 ns, against 0.6 ns
+   * - `make check-clock-slew`
+     - FAIL: 439 clock pins over 0.40 ns at ss (worst 1.633 ns, the clk_core
+       branch to the pixel clock mux's test input, with its antenna diodes),
+       44 at ff
+   * - `make check-trunks`
+     - FAIL: 84.20% of trunk wire on met3 and met4 at the wide rule
+   * - `make scan-shift` on the final netlist
+     - PASS: 8 chains of 1,074 to 1,075 flops shift as traced over 2,250
+       cycles, 0 unknown and 0 mismatched bits
+
+With sign-off's own SPEF files in place of the final stage's, check-skew and
+check-clock-slew stopped on 29 clock net drivers without parasitics
+(clock_split_019937/X first), so they ran on the final stage's extraction.
+
+Not run here: the timing repair stages and the hand-off views.

@@ -17,13 +17,13 @@ The block is not signed off. The RTL is frozen, and the outline of 3,417 x 2,278
 | cycles per block x lanes | at most 48 | 48 (12 cycles at 4 lanes) | same run (bench) |
 | placed instances | about 37,000 in the requirements, 74,000 planned in the limits | 76,269, and 58,465 taps | placement at d8a33d2 |
 | utilization at RTL freeze | 46% | 45.95% | placement at d8a33d2 |
-| maximum transition | 0.75 ns data, 0.40 ns clock; sign-off 150 ps at register clock pins at typical | 6,641 pins over at ss (tie cells up to 321 pins, the `test_mode` net), 64 over capacitance; register clock pins 206 ps at typical (230 pins) | full sign-off run above |
-| skew in each domain | 0.6 ns | arrival spread 1.424 ns (`clk_core`) and 0.498 ns (`clk_pix`) at ss, 0.557 and 0.213 ns at ff; sign-off's port register skew passes | clock tree at d8a33d2 (estimate); full sign-off run above |
+| maximum transition | 0.75 ns data, 0.40 ns clock; sign-off 150 ps at register clock pins at typical | 6,641 pins over at ss (tie cells up to 321 pins, the `test_mode` net), 64 over capacitance; register clock pins 206 ps at typical (230 pins); 439 clock pins over 0.40 ns at ss, worst 1.633 ns on the clk_core branch to the pixel clock mux | full sign-off run and `make check-clock-slew` on the final database made from the routed database of 98f9a5d |
+| skew in each domain | 0.6 ns | arrival spread 1.407 ns (`clk_core`) and 0.481 ns (`clk_pix`) at ss, 0.475 and 0.177 ns at ff; sign-off's port register skew passes | `make check-skew` and the full sign-off run on the final database made from the routed database of 98f9a5d |
 | static IR drop per rail | 3% (54 mV) with 6 mW a SRAM | 8.13 mV (0.45%) on VDD, 7.92 mV (0.44%) on VSS, fed at the met5 strap ends on the west and east edges | full sign-off run above |
-| scan | 8 chains within 10% in length | 8 chains of 1,074 and 1,075 flops, all shifting in simulation | `make scan-shift` on the placed netlist of 393e2b9 |
-| clock trunks | all trunk wire on met3 and met4 at double width and spacing | 84.20% (5,449 um on 71 nets off the rule), FAIL | `scripts/check_trunks.tcl` on the routed database of 98f9a5d, runs/trunks_98f9a5d.txt |
+| scan | 8 chains within 10% in length | 8 chains of 1,074 and 1,075 flops, all shifting in simulation over 2,250 cycles | `make scan-shift` on the final netlist made from the routed database of 98f9a5d |
+| clock trunks | all trunk wire on met3 and met4 at double width and spacing | 84.20% (5,449 um on 71 nets off the rule), FAIL | `make check-trunks` on the routed database of 98f9a5d (runs/trunks_98f9a5d.txt) and on the final database made from it |
 | global route overflow | none | 103 after 10 passes (1 in two dimensions) | global route at d8a33d2 |
-| routing, DRC and LVS | no violation | 0 router violations; sign-off's routing check and LVS pass; DRC 26 met5 vertices off the grid at the corner keep-out, 4 nets over the antenna ratio | full sign-off run above |
+| routing, DRC and LVS | no violation | 0 router violations; sign-off's routing check, DRC and LVS pass; 4 nets over the antenna ratio | full sign-off run on the final database made from the routed database of 98f9a5d, and its DRC again with the supply pins on the grid |
 
 Figures that rest on the SRAMs are estimates, because the SRAMs have a typical Liberty view only. Every figure names the run in `runs/` that made it.
 
@@ -41,11 +41,11 @@ Closed:
 Open:
 
 - Timing repair on the routed database. Extraction rewrites the wires into paths that the router misreads (DRT-1010), which stopped every earlier run, so the routed database is now extracted in a session of its own. Routed around the old wires, the 9,947 nets that the repair changed then stopped at 15,887 router violations, so 12_eco now routes every signal net again (runs/repair_reroute.rst). That run had reached 0 router violations in its first detailed route and was in its antenna rounds when this state was written. 13_eco_shift, the final database and GDS made from them, and the sign-off run on them have not run.
-- Sign-off misses on the final database made before repair: setup -0.723 ns at ss in func; hold down to -0.852 ns and recovery -0.303 ns at ss in shift; 6,641 pins over the slew limit; register clock pins at 206 ps at typical against 150 ps; 4 antenna nets; 26 off-grid met5 vertices, which the final stage now snaps (a DRC run to confirm was under way). Each stands in signoff/pending.
-- Clock slew at typical: the 230 pins hang on the transform's group clock leaves, where one clkbuf_16 drives 11 to 18 registers over a long leaf net.
+- Sign-off misses on the final database made before repair: setup -0.723 ns at ss in func; hold down to -0.852 ns and recovery -0.303 ns at ss in shift; 6,641 pins over the slew limit; register clock pins at 206 ps at typical against 150 ps; 4 antenna nets. Each stands in signoff/pending. DRC failed on 26 off-grid met5 vertices at the corner keep-out; with the final stage's grid snap it passes.
+- Clock slew: at typical, the 230 register pins over 150 ps hang on the transform's group clock leaves, where one clkbuf_16 drives 11 to 18 registers over a long leaf net. At ss, 439 clock pins exceed 0.40 ns, worst 1.633 ns on the unbuffered clk_core branch to the pixel clock mux's test input.
 - Clock trunks: 84.20% of trunk wire is on met3 and met4 at the wide rule, against all of it. Most of the rest is on met1 and met2 (7,705 um, 2,311 um of it pin access).
 - Global routing still leaves 103 overflows, all but one in layer assignment on met3 and met4. Detailed routing was started from them; the rule of starting only from a clean global route is not met.
-- Skew misses its limit: `clk_core` registers arrive 1.42 ns apart at ss after the tree at d8a33d2. The spread lies between the leaf nets inside the large gated subtrees; a trial that balanced those leaves reached 0.98 ns and broke setup at a clock gate enable (runs/tree_leaf_balance_trial.rst).
+- Skew misses its limit: `clk_core` registers arrive 1.407 ns apart at ss on the final database. The spread lies between the leaf nets inside the large gated subtrees; a trial that balanced those leaves reached 0.98 ns and broke setup at a clock gate enable (runs/tree_leaf_balance_trial.rst).
 - The corner keep-out's edge lies off the 5 nm grid (a sixth of the block height); the final stage pulls the strap and pin ends onto the grid, and the floorplan still places the keep-out so.
 - The locked limits plan 74,000 cells, twice the requirements' 37,000; the item stands in signoff/pending.
 
