@@ -47,6 +47,7 @@ Open:
 - Global routing still leaves 103 overflows, all but one in layer assignment on met3 and met4. Detailed routing was started from them; the rule of starting only from a clean global route is not met.
 - Skew misses its limit: `clk_core` registers arrive 1.407 ns apart at ss on the final database. The spread lies between the leaf nets inside the large gated subtrees; a trial that balanced those leaves reached 0.98 ns and broke setup at a clock gate enable (runs/tree_leaf_balance_trial.rst).
 - The corner keep-out's edge lies off the 5 nm grid (a sixth of the block height); the final stage pulls the strap and pin ends onto the grid, and the floorplan still places the keep-out so.
+- `in_ready` follows the header word through logic, since a configuration header with another tag is held (see the interface notes), so `in_data` reaches `in_ready` within the cycle, with +0.209 ns of slack at ss in the full sign-off run. The integration notes do not yet mention the path.
 - The locked limits plan 74,000 cells, twice the requirements' 37,000; the item stands in signoff/pending.
 
 ## Documents
