@@ -86,4 +86,7 @@ With sign-off's own SPEF files in place of the final stage's, check-skew and
 check-clock-slew stopped on 29 clock net drivers without parasitics
 (clock_split_019937/X first), so they ran on the final stage's extraction.
 
-Not run here: the timing repair stages and the hand-off views.
+`make views` on the same final database wrote the GDS, LEF, netlist, the SDC of
+each mode, and SPEF and Liberty timing models at ss and ff.
+
+Not run here: the timing repair stages.
