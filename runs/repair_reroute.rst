@@ -105,3 +105,10 @@ writes the guides back with their congestion marks, which the router refuses.
 The routed database was not saved before the antenna rounds, so the run was
 lost. The stage now clears the marks after each antenna repair, since the
 router had routed the same guides to no violation.
+
+With the marks cleared (run at a83ff8d), the first detailed route again ended
+at 0 violations, antenna repair inserted 653 diodes on 98 nets, and the route
+that followed went from 6,507 violations to 0. The next check found 5 nets
+over the ratio, and the second round inserted 70 diodes. The run was still in
+its antenna rounds when this record was written; its timing figures, the
+shift-mode stage and the final database after it are not measured yet.
