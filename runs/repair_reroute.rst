@@ -109,6 +109,19 @@ router had routed the same guides to no violation.
 With the marks cleared (run at a83ff8d), the first detailed route again ended
 at 0 violations, antenna repair inserted 653 diodes on 98 nets, and the route
 that followed went from 6,507 violations to 0. The next check found 5 nets
-over the ratio, and the second round inserted 70 diodes. The run was still in
-its antenna rounds when this record was written; its timing figures, the
-shift-mode stage and the final database after it are not measured yet.
+over the ratio, and the second round inserted 70 diodes. A third round inserted 20
+diodes, and the stage ended with 0 router violations and 1 net over the
+ratio. Its own timing, with the final extraction of its wires, is worse than
+before the repair, because the repair was judged on the old wires and the
+full reroute laid new ones:
+
+::
+
+   report: 12_eco setup_slack_clk_core -2.397
+   report: 12_eco setup_tns -646.957
+   report: 12_eco hold_slack_fast -0.075
+   report: 12_eco after slew_violations 2220 capacitance_violations 76
+
+Setup at ss was -0.720 ns on the routed database before the stage. A repair
+round on the rerouted database is the next step; 13_eco_shift was started on
+this database and has not finished.

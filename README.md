@@ -40,7 +40,7 @@ Closed:
 
 Open:
 
-- Timing repair on the routed database. Extraction rewrites the wires into paths that the router misreads (DRT-1010), which stopped every earlier run, so the routed database is now extracted in a session of its own. Routed around the old wires, the 9,947 nets that the repair changed stopped at 15,887 router violations, so 12_eco now routes every signal net again, and clears the congestion marks that antenna repair leaves on the guides (runs/repair_reroute.rst). Its run at a83ff8d reached 0 router violations in its first route and in its first antenna round, and was in its second antenna round when this state was written. 13_eco_shift, the final database and GDS made from them, and the sign-off run on them have not run, so the repair's effect on the misses below is not measured.
+- Timing repair on the routed database. Extraction rewrites the wires into paths that the router misreads (DRT-1010), which stopped every earlier run, so the routed database is now extracted in a session of its own. Routed around the old wires, the 9,947 nets that the repair changed stopped at 15,887 router violations, so 12_eco now routes every signal net again, and clears the congestion marks that antenna repair leaves on the guides (runs/repair_reroute.rst). Its run at a83ff8d ended with 0 router violations and 1 antenna net, but with setup at -2.397 ns at ss (TNS -647 ns) and hold at -0.075 ns at ff in the flow's own timing, worse than the -0.720 ns before it, since the repair was judged on the old wires. A repair round on the rerouted wires is next. 13_eco_shift, the final database made from them and the sign-off run on them have not finished.
 - Sign-off misses on the final database made before repair: setup -0.723 ns at ss in func; hold down to -0.852 ns and recovery -0.303 ns at ss in shift; 6,641 pins over the slew limit; register clock pins at 206 ps at typical against 150 ps; 4 antenna nets. Each stands in signoff/pending. DRC failed on 26 off-grid met5 vertices at the corner keep-out; with the final stage's grid snap it passes.
 - Clock slew: at typical, the 230 register pins over 150 ps hang on the transform's group clock leaves, where one clkbuf_16 drives 11 to 18 registers over a long leaf net. At ss, 439 clock pins exceed 0.40 ns, worst 1.633 ns on the unbuffered clk_core branch to the pixel clock mux's test input.
 - Clock trunks: 84.20% of trunk wire is on met3 and met4 at the wide rule, against all of it. Most of the rest is on met1 and met2 (7,705 um, 2,311 um of it pin access).
