@@ -41,8 +41,9 @@ proc mean {values} {
 # whole, and the spread inside it stays as the builder left it. The delays at ss with
 # aging are 1.19 ns and 0.53 ns. A branch may pass the target by 0.2 ns at most. With a
 # whole cell as the threshold, the tree with cloned gates kept its branch means 0.58 ns
-# apart after six rounds.
-proc balance_clock_latency {clock rounds} {
+# apart after six rounds. On the global route each round routes its delay cells'
+# nets before the next round times them.
+proc balance_clock_latency {clock rounds {estimate placement}} {
   set cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2}
   set delays [dict create sky130_fd_sc_hd__clkdlybuf4s50_2 1.19 sky130_fd_sc_hd__clkbuf_2 0.53]
   set leaf_buffer sky130_fd_sc_hd__clkbuf_8
@@ -50,13 +51,14 @@ proc balance_clock_latency {clock rounds} {
   set dbu [$block getDbUnitsPerMicron]
   set count 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_parasitics -$estimate
     set branches [clock_branch_latencies $clock]
     set means [dict map {branch values} $branches { mean $values }]
     if {$round == 1} { set target [tcl::mathfunc::max {*}[dict values $means]] }
     set low [tcl::mathfunc::min {*}[dict values $means]]
     set high [tcl::mathfunc::max {*}[dict values $means]]
     puts "clock_balance: $clock round $round, branch means [format %.3f $low] to [format %.3f $high] ns, target [format %.3f $target] ns"
+    if {$estimate eq "global_routing"} { global_route -start_incremental -allow_congestion }
     set inserted 0
     dict for {branch value} $means {
       set deficit [expr {$target - $value}]
@@ -114,6 +116,10 @@ proc balance_clock_latency {clock rounds} {
         -buffer_name clock_delay_$suffix -net_name clock_delay_net_$suffix
       incr count
       incr inserted
+    }
+    if {$estimate eq "global_routing"} {
+      detailed_placement -max_displacement {100 20}
+      global_route -end_incremental -allow_congestion
     }
     if {!$inserted} break
   }

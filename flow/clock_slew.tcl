@@ -8,11 +8,11 @@ proc clock_sink_point {iterm} {
 # sinks that falls in one grid square, placed at the group's centre. The tree builder
 # left leaf nets of the transform's gated clocks up to 1.7 mm across with 0.73 ns at the
 # registers, and the delay cells of the latency balance drove up to 13 registers.
-proc split_slow_clock_nets {limit grid master prefix} {
+proc split_slow_clock_nets {limit grid master prefix {estimate placement}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set span [expr {round($grid * $dbu)}]
-  estimate_parasitics -placement
+  estimate_parasitics -$estimate
   set slow {}
   foreach pin [sta::all_registers -clock_pins] {
     if {[get_property $pin slew_max] <= $limit} continue

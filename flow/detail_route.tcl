@@ -7,10 +7,10 @@ constrain
 
 # ROUTING GATE
 # Detailed routing starts only from a global route without overflow, on whose own
-# parasitics setup, hold in both modes, the register clock pin slew and the arrival
-# spread meet the gate in flow/settings.tcl. With ROUTE_GATE=measure a missed gate is
-# reported and the route goes on, to measure a trial; the setting is kept in the
-# stage's input record.
+# parasitics setup, hold in both modes, slew and capacitance, the register clock pin
+# slew and the arrival spread meet the gate in flow/settings.tcl. With
+# ROUTE_GATE=measure a missed gate is reported and the route goes on, to measure a
+# trial; the setting is kept in the stage's input record.
 proc read_figures {file} {
   if {![file exists $file]} { error "detail_route: no figures in $file" }
   set channel [open $file]
@@ -31,8 +31,11 @@ set overflow [string trim [read $channel]]
 close $channel
 if {![string is integer -strict $overflow]} { error "detail_route: no overflow figure from the global route" }
 
+report_check_types -max_slew -max_capacitance -violators -format end > /dev/null
 set gate [list \
   overflow $overflow max $route_gate_overflow \
+  slew_violations [sta::max_slew_violation_count] max 0 \
+  capacitance_violations [sta::max_capacitance_violation_count] max 0 \
   setup_slack [path_slack max -scenes slow] min $route_gate_setup \
   hold_slack_fast [path_slack min -scenes fast] min $route_gate_hold \
   hold_slack_slow [path_slack min -scenes slow] min $route_gate_hold \

@@ -98,7 +98,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 endef
 
 $(eval $(call repaired_stage,09_cts,cts.tcl,$(FLOW_DIR)/08_detail_place.odb,flow/clone_gates.tcl flow/clock_report.tcl flow/clock_balance.tcl flow/clock_slew.tcl flow/detour.tcl))
-$(eval $(call repaired_stage,10_global_route,global_route.tcl,$(FLOW_DIR)/09_cts.odb,flow/clock_report.tcl))
+$(eval $(call repaired_stage,10_global_route,global_route.tcl,$(FLOW_DIR)/09_cts.odb,flow/clock_report.tcl flow/clock_balance.tcl flow/clock_slew.tcl))
 
 # Detailed routing is most of the run time and takes its own thread count.
 ROUTE_THREADS ?= 8

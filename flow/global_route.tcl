@@ -1,6 +1,8 @@
 source flow/load.tcl
 source flow/report.tcl
 source flow/clock_report.tcl
+source flow/clock_balance.tcl
+source flow/clock_slew.tcl
 load_design $flow_dir/09_cts.odb
 set ::clock_tree_built 1
 constrain
@@ -49,21 +51,56 @@ proc route_overflow {log} {
 }
 puts "report: 10_global_route first_overflow [route_overflow $route_log]"
 
+# ANTENNAS
+# Antenna repair comes ahead of the clock and timing repair, so that both see its
+# jumpers and diodes. After the repair in the chain's first run it took setup from
+# +0.158 to -0.030 ns and left hold at ff at +0.030 ns.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+puts "report: 10_global_route before_repair setup_slack [path_slack max -scenes slow] hold_slack_fast [path_slack min -scenes fast] hold_slack_slow [path_slack min -scenes slow]"
+
+# CLOCK ON THE ROUTE
+# On the route's parasitics the register clock pins reached 0.218 ns at ss (0.173 ns at
+# the tree) and the clk_pix arrival spread 0.989 ns (0.495 ns), because the delay cells
+# of the tree's balance drive longer wires than the placement estimate gave them. The
+# slow leaves are split and the branches balanced again on the route, each change routed
+# before it is timed.
+global_route -start_incremental -allow_congestion
+split_slow_clock_nets 0.19 150 sky130_fd_sc_hd__clkbuf_8 route_clock_split global_routing
+detailed_placement -max_displacement {100 20}
+global_route -end_incremental -allow_congestion
+foreach clock {clk_core clk_pix} {
+  balance_clock_latency $clock 6 global_routing
+}
+clock_report 10_global_route_tree
+
+# ELECTRICAL REPAIR ON THE ROUTE
+# The flow's constraints hold test_mode at 0, and repair_design leaves a constant net
+# alone, so one buf_2 drove its 670 fF at 6.3 ns of slew in sign-off, which holds every
+# pin in every mode. The case is lifted for this repair. The routed extraction of the
+# first run showed 2,386 slew misses, on nets of 80 to 175 fF with up to 23 antenna
+# diodes behind buf_2 and buf_4 drivers, so long wires are split at 500 um here and
+# the repair keeps a margin for the detailed route.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports test_mode]
+global_route -start_incremental -allow_congestion
+repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20
+detailed_placement -max_displacement {100 20}
+global_route -end_incremental -allow_congestion
+set_case_analysis 0 [get_ports test_mode]
+
 # TIMING REPAIR ON THE ROUTE
 # Setup and hold are repaired on the route's own parasitics, with the margins from which
 # detailed routing starts, and the nets that the repair changed are routed again.
-estimate_parasitics -global_routing
-puts "report: 10_global_route before_repair setup_slack [path_slack max -scenes slow] hold_slack_fast [path_slack min -scenes fast] hold_slack_slow [path_slack min -scenes slow]"
-repair_design
-global_route -start_incremental -allow_congestion
-detailed_placement -max_displacement {100 20}
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
 # The hold margin leaves room for the route of the repair's own buffers, which took
 # 0.03 ns of a 0.12 ns margin in the first run.
+estimate_parasitics -global_routing
+global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin [expr {$route_gate_setup + 0.02}]
 repair_timing -hold -hold_margin [expr {$route_gate_hold + 0.05}]
-global_route -start_incremental -allow_congestion
 detailed_placement -max_displacement {100 20}
 tee -variable route_log [list global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $flow_dir/10_global_route.congestion.rpt]
@@ -76,16 +113,40 @@ puts $channel $overflow
 close $channel
 puts "report: 10_global_route overflow $overflow"
 
-# ANTENNAS
+# Antennas on the nets that the repairs added or lengthened
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 global_connect
 check_antennas -report_file $flow_dir/10_global_route.antenna.rpt
 
+# WIDE RULE BACK
+# The trunks of the tree get their rule back. The nets that the split and the balance
+# above turned into trunks take it too, unless their pins lie within 14 um as at the
+# tree stage.
+set wide_rule [lindex $wide_nets 0 1]
 foreach entry $wide_nets {
   lassign $entry net rule
   $net setNonDefaultRule $rule
 }
+set dbu [$block getDbUnitsPerMicron]
+set new_trunks 0
+dict for {name kind} [clock_nets] {
+  if {$kind ne "trunk"} continue
+  set net [$block findNet $name]
+  if {[$net getNonDefaultRule] ne "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span < 14.0 * $dbu} continue
+  $net setNonDefaultRule $wide_rule
+  incr new_trunks
+}
+puts "report: 10_global_route new_wide_rule_nets $new_trunks"
 
 # TRUNK LAYERS
 set misses [trunk_layer_misses $grade_clock_layers]
