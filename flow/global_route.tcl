@@ -51,6 +51,19 @@ proc route_overflow {log} {
 }
 puts "report: 10_global_route first_overflow [route_overflow $route_log]"
 
+# PIXEL CLOCK PORT BUFFER
+# The tree stage leaves the test clock mux 1.4 mm from the clk_pix pin, so the port's own
+# driver drove that wire, 340 fF with 29 antenna diodes after the first route, at 1.45 ns
+# of slew at ss. A clkbuf_16 beside the pin drives it, as at clk_core.
+set dbu [$block getDbUnitsPerMicron]
+set port_box [[lindex [[$block findBTerm clk_pix] getBPins] 0] getBBox]
+global_route -start_incremental -allow_congestion
+insert_buffer -net clk_pix -load_pins [get_pins -of_objects [get_nets clk_pix] -filter "direction == input"] \
+  -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name clk_pix_port_buffer -net_name clk_pix_port \
+  -location [list [expr {[$port_box xMin] / double($dbu) - 20}] [expr {[$port_box yMin] / double($dbu)}]]
+detailed_placement -max_displacement {100 20}
+global_route -end_incremental -allow_congestion
+
 # ANTENNAS
 # Antenna repair comes ahead of the clock and timing repair, so that both see its
 # jumpers and diodes. After the repair in the chain's first run it took setup from
@@ -84,13 +97,16 @@ clock_report 10_global_route_tree
 # first run showed 2,386 slew misses, on nets of 80 to 175 fF with up to 23 antenna
 # diodes behind buf_2 and buf_4 drivers, so long wires are split at 500 um here and
 # the repair keeps a margin for the detailed route.
+# The repairs run outside an incremental route and their nets are routed after. Inside
+# one, the router followed every move, and repair_timing had not finished its first 600
+# endpoints after 25 minutes.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports test_mode]
-global_route -start_incremental -allow_congestion
 repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
+global_route -start_incremental -allow_congestion
 detailed_placement -max_displacement {100 20}
 global_route -end_incremental -allow_congestion
-set_case_analysis 0 [get_ports test_mode]
 
 # TIMING REPAIR ON THE ROUTE
 # Setup and hold are repaired on the route's own parasitics, with the margins from which
@@ -98,9 +114,9 @@ set_case_analysis 0 [get_ports test_mode]
 # The hold margin leaves room for the route of the repair's own buffers, which took
 # 0.03 ns of a 0.12 ns margin in the first run.
 estimate_parasitics -global_routing
-global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin [expr {$route_gate_setup + 0.02}]
 repair_timing -hold -hold_margin [expr {$route_gate_hold + 0.05}]
+global_route -start_incremental -allow_congestion
 detailed_placement -max_displacement {100 20}
 tee -variable route_log [list global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $flow_dir/10_global_route.congestion.rpt]
@@ -128,7 +144,6 @@ foreach entry $wide_nets {
   lassign $entry net rule
   $net setNonDefaultRule $rule
 }
-set dbu [$block getDbUnitsPerMicron]
 set new_trunks 0
 dict for {name kind} [clock_nets] {
   if {$kind ne "trunk"} continue
