@@ -98,17 +98,28 @@ ci:
 	test $$failed -eq 0
 
 # HAND-OFF VIEWS
-# GDS, abstract, netlist, the SDC of each mode, and parasitics and a timing model at
-# each corner. Each corner is a session of its own, since the SDC sets the aging by corner.
+# GDS with the SRAM layouts merged, abstract, netlists, the SDC of each mode, and
+# parasitics and a timing model at each corner. Each session loads one corner, since the
+# SDC sets the aging by corner. A constraint session reads the SDC as sign-off does and
+# measures the edge at each input, which the model session of its corner gives in place
+# of the SDC's driver. The trunk figure is the trunk check's report on the same
+# database, kept whether the check passes or not.
 views: $(FINAL_ODB) $(FINAL_GDS) scripts/write_views.tcl constraints/vdec.sdc
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/vdec.gds
-	for view in slow fast shift; do \
-	  FLOW_DIR=$(abspath $(FLOW_DIR)) GRADE_DIR=$(abspath $(FLOW_DIR))/grade THREADS=4 \
-	  VIEWS_DIR=$(VIEWS_DIR) VIEW=$$view FINAL_ODB=$(FINAL_ODB) \
-	  openroad -no_init -no_splash -exit scripts/write_views.tcl > $(VIEWS_DIR)/$$view.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/$$view.log; exit 1; }; \
+	@for session in "constraints slow func" "constraints fast func" "constraints slow shift" \
+	  "model slow func" "model fast func"; do \
+	  set -- $$session; log=$(VIEWS_DIR)/$$1_$$2_$$3.log; \
+	  echo "views: $$session"; \
+	  FLOW_DIR=$(abspath $(FLOW_DIR)) GRADE_DIR=$(GRADE_DIR) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEW=$$1 CORNER=$$2 MODE=$$3 \
+	  FINAL_ODB=$(abspath $(FINAL_ODB)) taskset -c $(CPU_SET) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit \
+	  scripts/write_views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep "^write_views:" $$log || true; \
 	done
+	@ODB=$(abspath $(FINAL_ODB)) GRADE_DIR=$(GRADE_DIR) taskset -c $(CPU_SET) $(OPENROAD) -threads $(THREADS) -no_init -no_splash \
+	  -exit scripts/check_trunks.tcl > $(VIEWS_DIR)/trunks.log 2>&1; \
+	grep "^check_trunks:" $(VIEWS_DIR)/trunks.log > $(VIEWS_DIR)/vdec_trunks.txt; \
+	grep "at the rule width .* of all trunk wire" $(VIEWS_DIR)/vdec_trunks.txt || { tail -20 $(VIEWS_DIR)/trunks.log; exit 1; }
 	@ls -l $(VIEWS_DIR)
 
 # INTEGRATION TRIAL

@@ -15,7 +15,7 @@ set corner_name [dict get {slow ss_100C_1v60 fast ff_n40C_1v95} $corner]
 # DESIGN
 # The block side is the block's own netlist, parasitics and SDC at the corner, as sign-off
 # reads them. The model side is the chip's test top with the timing model in place of the
-# block, with no derate, uncertainty or wire.
+# block, driven and loaded as the block's SDC assumes.
 if {$side eq "block"} {
   set netlist $::env(VIEWS_DIR)/vdec.v
   set spef $::env(VIEWS_DIR)/vdec_$corner_name.spef
@@ -92,20 +92,35 @@ if {$side eq "block"} {
   puts "integration_timing: block $corner, $unannotated connected drivers without parasitics, $partial with parasitics on part of their net"
   foreach name [lrange [concat [dict get $missing unannotated] [dict get $missing partial]] 0 4] { puts "  $name" }
 } elseif {$side eq "model"} {
-  foreach file [list $::env(TECH_LEF) $::env(BLOCK_LEF) $::env(MODEL) $::env(TOP_VERILOG)] {
+  set cell_library $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner_name.lib
+  foreach file [list $::env(TECH_LEF) $::env(BLOCK_LEF) $cell_library $::env(MODEL) $::env(TOP_VERILOG)] {
     if {![file exists $file]} { stop "no file $file" }
   }
   read_lef $::env(TECH_LEF)
   read_lef $::env(BLOCK_LEF)
+  read_liberty $cell_library
   read_liberty $::env(MODEL)
   read_verilog $::env(TOP_VERILOG)
   link_design vdec_trial_top
   create_clock -name clk_core -period 13.333 [get_ports clk_core]
   create_clock -name clk_pix -period 22.676 [get_ports clk_pix]
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
   set_load 0.010 [all_outputs]
   # On ideal clocks OpenSTA takes the model's clock tree delay out of its clock-to-output
   # arcs again, so the top's clocks are propagated, with no wire to the block's pins.
   set_propagated_clock [all_clocks]
+  sta::set_analysis_type_cmd on_chip_variation
+
+  # CHIP DERATES
+  # The model carries the block's own derates. The chip's OCV applies to the chip's cells
+  # and wires, and the model's cell is held at 1.0 so that the block is not derated twice.
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  set model_cell [get_lib_cells */vdec]
+  foreach type {-cell_delay -cell_check} {
+    set_timing_derate $type -early 1.0 $model_cell
+    set_timing_derate $type -late 1.0 $model_cell
+  }
   set unannotated 0
   set partial 0
 } else {
