@@ -11,6 +11,7 @@ set slew_limit 0.40
 # leaves that limit out in this build, so sign-off's slew check holds clock pins to the
 # 0.75 ns data limit only.
 set pins [concat [get_ports $clock_ports] [get_pins -of_objects $clock_nets]]
+check_clock_reach [clock_net_kinds]
 
 set worst {0.0 ""}
 set over {}

@@ -24,6 +24,7 @@ if {[lsort [dict keys $rule_width]] ne [lsort $grade_clock_layers]} {
 set kind [clock_net_kinds]
 set trunks [dict keys [dict filter $kind value trunk]]
 say "clock nets [dict size $kind], trunk nets [llength $trunks]"
+check_clock_reach $kind
 if {![llength $trunks]} { fail "no trunk net found below $clock_ports" }
 
 # DETAILED ROUTES

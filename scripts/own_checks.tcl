@@ -11,12 +11,33 @@ proc fail {reason} {
 }
 
 # CLOCK NETS
-# Buffers, inverters, the test clock mux and the clock gates pass the clock on. A net
-# whose loads all pass it on is a trunk net, and a net with any other load is a leaf
-# net. The search goes on below leaf nets, since a clock gate there starts a trunk of
-# its own.
-proc passes_clock {master} {
-  return [regexp {__(clkbuf|clkinv|clkdlybuf|buf|bufinv|inv|mux2|sdlclkp|dlclkp)_} $master]
+# Buffers, inverters, delay cells, the test clock mux and the clock gates pass the clock
+# on. A net whose loads all pass it on is a trunk net, and a net with a register, latch
+# or SRAM clock pin is a leaf net. The search goes on below leaf nets, since a clock gate
+# there starts a trunk of its own.
+proc clock_input {master pin} {
+  if {[regexp {__s?dlclkp_\d+$} $master]} { return [expr {$pin eq "CLK"}] }
+  if {[regexp {__mux2_\d+$} $master]} { return [expr {$pin in {A0 A1}}] }
+  if {[regexp {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|buf|bufinv|inv|dlygate4sd\d|dlymetal6s\ds)_\d+$} $master]} {
+    return [expr {$pin eq "A"}]
+  }
+  return 0
+}
+
+proc clock_pin {master mterm} {
+  return [expr {[$mterm getSigType] eq "CLOCK" || ([$master isBlock] && [regexp {^clk\d$} [$mterm getName]])}]
+}
+
+# Antenna diodes take no clock and leave a trunk net a trunk. Any other load that neither
+# passes the clock on nor is a clock pin stops the check, because a cell that the search
+# does not know would cut its subtree off unseen.
+proc clock_load {iterm} {
+  set mterm [$iterm getMTerm]
+  set master [$mterm getMaster]
+  if {[clock_input [$master getName] [$mterm getName]]} { return pass }
+  if {[string match *__diode_* [$master getName]]} { return none }
+  if {[clock_pin $master $mterm]} { return sink }
+  fail "clock net [[$iterm getNet] getName] reaches [[$iterm getInst] getName]/[$mterm getName] ([$master getName]), neither a clock cell nor a clock pin"
 }
 
 proc clock_net_kinds {} {
@@ -34,18 +55,44 @@ proc clock_net_kinds {} {
     set leaf 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![passes_clock [[$inst getMaster] getName]]} {
-        set leaf 1
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      switch [clock_load $iterm] {
+        sink { set leaf 1 }
+        pass {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+          }
+        }
       }
     }
     dict set kind [$net getName] [expr {$leaf ? "leaf" : "trunk"}]
   }
   return $kind
+}
+
+# Every clock pin in the block must be on a clock net. A clock cell that the search took
+# for a register would otherwise hide the tree below it.
+proc check_clock_reach {kind} {
+  set pins_of {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      foreach mterm [$master getMTerms] {
+        if {[clock_pin $master $mterm]} { dict lappend pins_of [$master getName] [$mterm getName] }
+      }
+    }
+  }
+  set count 0
+  set missed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $pins_of $master]} continue
+    foreach pin [dict get $pins_of $master] {
+      incr count
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL" || ![dict exists $kind [$net getName]]} { lappend missed "[$inst getName]/$pin" }
+    }
+  }
+  if {[llength $missed]} { fail "[llength $missed] of $count clock pins are on no net below $::clock_ports, first [lindex $missed 0]" }
+  say "clock pins $count, all on the clock nets"
 }
 
 # The timer's names differ from the database's where they hold escapes, so nets are
