@@ -174,8 +174,9 @@ foreach inst [$block getInsts] {
 }
 
 # DETAILED ROUTE OF THE CHANGED NETS
-route_changed_nets 12_eco
-set violations [detailed_route_num_drvs]
+# The route holds the wires of every clock net outside the change set. A leaf net that
+# follows a moved register is the only clock net that it reroutes.
+set violations [route_changed_nets 12_eco $changed_nets]
 if {$violations} { error "eco: the route left $violations router violations" }
 write_db $flow_dir/12_eco.odb.partial
 
