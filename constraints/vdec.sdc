@@ -154,3 +154,11 @@ if {$mode ne "shift"} {
   # Hold has no meaning between unrelated clocks
   set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_core]
 }
+if {$mode eq "flow"} {
+  # scan_en is held low in functional use, where clk_pix clocks the pixel flops. It moves
+  # only in test mode, where clk_core clocks them at the 40 ns shift period, so its paths
+  # to them get that period and not the one core period of a crossing. With the crossing
+  # bound, which leaves 6.9 ns after the port's reference arrival, a global route missed
+  # on 601 pixel-side scan enable pins by up to 3.0 ns.
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_pix]
+}

@@ -91,18 +91,13 @@ foreach clock {clk_core clk_pix} {
 clock_report 10_global_route_tree
 
 # ELECTRICAL REPAIR ON THE ROUTE
-# The flow's constraints hold test_mode at 0, and repair_design leaves a constant net
-# alone, so one buf_2 drove its 670 fF at 6.3 ns of slew in sign-off, which holds every
-# pin in every mode. The case is lifted for this repair. The routed extraction of the
-# first run showed 2,386 slew misses, on nets of 80 to 175 fF with up to 23 antenna
-# diodes behind buf_2 and buf_4 drivers, so long wires are split at 500 um here and
-# the repair keeps a margin for the detailed route.
-# The repairs run outside an incremental route and their nets are routed after. Inside
-# one, the router followed every move, and repair_timing had not finished its first 600
-# endpoints after 25 minutes.
+# test_mode's case is lifted for the repair, as at placement. The repair keeps a margin
+# for the detailed route. Each repeater that it adds is routed again at once on the
+# route's parasitics, which made a repair that also split wires at 500 um take 35
+# minutes, so long wires are split at placement.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports test_mode]
-repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental -allow_congestion
 detailed_placement -max_displacement {100 20}

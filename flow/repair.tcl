@@ -63,8 +63,14 @@ puts "report: 07_repair capture_pins $captured"
 
 # ELECTRICAL REPAIR
 # Long wires are buffered here, before routing, so that antenna diodes later land on
-# strongly driven nets and do not break the slew limit.
-repair_design -max_wire_length 800
+# strongly driven nets and do not break the slew limit. At 800 um the routed extraction
+# of the first chain still showed 2,386 slew misses, on nets of 80 to 175 fF with up to
+# 23 diodes behind buf_2 and buf_4 drivers, so wires are split at 500 um. The flow's
+# constraints hold test_mode at 0, and repair_design leaves a constant net alone, so its
+# case is lifted for the repair. Sign-off holds its pins to the slew limit in every mode.
+unset_case_analysis [get_ports test_mode]
+repair_design -max_wire_length 500
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 repair_timing -setup
 global_connect
