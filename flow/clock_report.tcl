@@ -1,7 +1,7 @@
 # A cell that passes the clock on, as opposed to one that it clocks. A clock gate passes
 # it too, so the nets down to the last buffer level below a gate are trunk nets.
 proc clock_pass_cell {master} {
-  return [regexp {__(clkbuf|clkinv|clkdlybuf4s[0-9]+|buf|bufinv|inv|mux2|sdlclkp)_} $master]
+  return [regexp {__(clkbuf|clkinv|clkinvlp|clkdlybuf4s[0-9]+|buf|bufinv|inv|mux2|sdlclkp)_} $master]
 }
 
 # The nets from each clock port down to the nets that reach a sequential cell
@@ -19,6 +19,8 @@ proc clock_nets {} {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
+        # An antenna diode takes no clock, so a trunk net with one stays a trunk
+        if {[string match *__diode_* [[$inst getMaster] getName]]} continue
         if {[clock_pass_cell [[$inst getMaster] getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }

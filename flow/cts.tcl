@@ -161,34 +161,16 @@ check_placement -verbose
 global_connect
 
 # TRUNK RULE
-# Only the nets above the last buffer level take the wide rule, and global routing keeps
-# them on met3 and met4. Leaf nets stay on the default rule. Trunk nets whose pins lie
-# within 14 um (two routing cells), the links of the delay chains for the most part, stay
-# on met3 and met4 at the default width. Global routing charged each such net as if the
-# wide rule found no track on a crowded edge, and two cells with six of them read 209
-# tracks used of 15.
+# Every net above the last buffer level takes the wide rule, the short links of the delay
+# chains too. Global routing sees no rule at all (flow/global_route.tcl), so the short
+# nets no longer cost it the tracks that once kept them at the default width.
 set trunks 0
-set short_trunks 0
-set short_span [expr {round(14.0 * $dbu)}]
 dict for {name kind} [clock_nets] {
   if {$kind ne "trunk"} continue
-  set net [$block findNet $name]
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span < $short_span} {
-    incr short_trunks
-    continue
-  }
   assign_ndr -ndr clock_double -net $name
   incr trunks
 }
-puts "report: 09_cts trunk_nets $trunks short_trunk_nets $short_trunks"
+puts "report: 09_cts trunk_nets $trunks"
 
 stage_report 09_cts 1
 report_cts

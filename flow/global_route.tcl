@@ -131,9 +131,8 @@ global_connect
 check_antennas -report_file $flow_dir/10_global_route.antenna.rpt
 
 # WIDE RULE BACK
-# The trunks of the tree get their rule back. The nets that the split and the balance
-# above turned into trunks take it too, unless their pins lie within 14 um as at the
-# tree stage.
+# The trunks of the tree get their rule back, and the nets that the split and the
+# balance above turned into trunks take it too.
 set wide_rule [lindex $wide_nets 0 1]
 foreach entry $wide_nets {
   lassign $entry net rule
@@ -144,15 +143,6 @@ dict for {name kind} [clock_nets] {
   if {$kind ne "trunk"} continue
   set net [$block findNet $name]
   if {[$net getNonDefaultRule] ne "NULL"} continue
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span < 14.0 * $dbu} continue
   $net setNonDefaultRule $wide_rule
   incr new_trunks
 }
