@@ -326,11 +326,13 @@ Clock trunks
 
 The specification keeps all trunk wire on met3 and met4 at the double-width
 rule (section Clock tree). On the final database of the run named above,
-79.90% of it is there (1,771.8 um on 53 nets is off met3 and met4 or below the
-rule width), by ``scripts/check_trunks.tcl``. ``make views`` runs the same
-check on the database that it reads and keeps the report as
-``vdec_trunks.txt``, and on this database it gave 79.90% again. The figure is
-not signed off.
+73.70% of it is there (13,449.7 um on 365 of 1,745 trunk nets is off met3 and
+met4 or below the rule width, 85.64% of the wire away from pins is on the
+rule), by ``scripts/check_trunks.tcl`` with its clock net search as corrected
+at 1e0b909 (*Closure chain, second run*, in ``runs/``). The views of this
+release were written before that correction, and their ``vdec_trunks.txt``
+reads 79.90% on the 158 trunk nets that the old search found. ``make views``
+runs the check on the database that it reads. The figure is not signed off.
 
 Hand-off views
 --------------

@@ -94,10 +94,12 @@ database above.
      - The ``clk_pix`` tree's spread doubled between the tree and the global
        route, for a cause not yet traced.
    * - ``check_trunks``
-     - 79.90% of the trunk wire on met3 and met4 at the wide rule
+     - 73.70% of the trunk wire on met3 and met4 at the wide rule, by the
+       check with its corrected clock net search (79.90% before)
      - 100%
-     - Global routing routes the trunks at the default width, since the wide
-       rule there made the router drop it net by net (GRT-0273).
+     - 241 trunk nets with the rule are routed partly off met3 and met4, the
+       two clock port nets and 107 short trunk nets have no rule, and 15 more
+       nets lack it.
    * - ``check_clock_slew``
      - 367 clock pins over the limit at ss and 51 at ff, worst 1.462 ns
      - 0.40 ns

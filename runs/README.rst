@@ -193,6 +193,38 @@ SRAMs' typical Liberty view are estimates.
      - 0
      - 0 (sign-off DRC, LVS, routing pass); 1 antenna net
      - 762,469 of cells
+   * - ``closure_chain_second.rst``, global route attempt 1 at 11a7a00 on the first run's tree
+     - global route, stopped in its setup repair
+     - -2.935 (600 pixel-side scan enable pins, before repair)
+     - -955.5 (endpoints, before repair)
+     - -0.081 (before repair)
+     - congested after its ``repair_design`` (GRT-0115), not counted
+     - not routed
+     - not measured
+   * - ``closure_chain_second.rst``, global route attempt 2 at 33eced3 (``clk_pix`` port buffer)
+     - global route, stopped in its setup repair
+     - -3.036 (the same pins, before repair)
+     - -1,010.0 (endpoints, before repair)
+     - -0.049 (before repair)
+     - congested after its ``repair_design`` (GRT-0115), not counted
+     - not routed
+     - not measured
+   * - ``closure_chain_second.rst``, third run at 045f046, detailed placement
+     - detailed placement
+     - +1.156 (placement estimate)
+     - 0
+     - 0.136
+     - not routed
+     - not routed
+     - 625,904 of cells, 46.28%
+   * - ``closure_chain_second.rst``, third run at 045f046, tree
+     - clock tree, shift repair
+     - +0.077 (placement estimate)
+     - 0
+     - 0.092
+     - not routed
+     - not routed
+     - 719,334 of cells, 47.50%
 
 The slacks at placement use parasitics estimated from the placement, and the
 SRAM paths rest on the typical view, so they are estimates. ``clk_pix`` had

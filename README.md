@@ -25,7 +25,7 @@ Sign-off figures are from `signoff run signoff/vdec.toml --record` on that final
 | static IR drop per rail | 3% (54 mV) with 6 mW a SRAM | sign-off `ir` passes | sign-off, same run |
 | scan | 8 chains within 10% in length | 8 chains of 1,083 and 1,084 flops | CI at b95bb1a (floorplan check) |
 | clock gate radius (own check) | every register within 150 um of its gate | 34 of 375 gates over, worst 180.2 um | `make check-gate-radius`, same database |
-| clock trunks | all trunk wire on met3 and met4 at double width and spacing | 79.90% (84.20% in the first pass) | `make check-trunks`, same database |
+| clock trunks | all trunk wire on met3 and met4 at double width and spacing | 73.70% with the check's corrected clock net search (it read 79.90% before, and 84.20% in the first pass) | `make check-trunks`, same database |
 | global route overflow | none | 0 (103 in the first pass) | closure chain at da9d119 |
 | routing, DRC and LVS | no violation | sign-off routing, parasitics, LVS and DRC pass; 1 net over the antenna ratio (an SRAM data input on met4). The run's verdict is SIGNOFF FAIL only through the stale pending rows of those four groups, now removed; it would read OPEN | sign-off, same run |
 
@@ -39,17 +39,19 @@ Closed:
 - The reference model, its self-test and the test cases.
 - The bench: 12 runs pass on the RTL at four lanes, with the registered `in_ready` checked in every run. Coverage and mutants pass in CI (three survivors, each shown to change nothing at the ports).
 - RTL freeze at 84bbf85, with the outline computed from the measured cell area.
-- CI: 7 of 7 steps pass on a clean clone of b95bb1a in about 25 minutes on 6 cores.
+- CI: 7 of 7 steps pass on a clean clone of 045f046 in 1,495 s on 8 cores.
 - The flow is one chain: placement, clock tree with gate clones, global route with repair in both modes and a routing gate, one detailed route, one ECO stage and the final stage. Its first run reached 0 global route overflow, 0 router violations and an extraction within 0.03 ns of the global route's estimate (runs/closure_chain.rst).
 
 Open:
 
-- The first run of the chain missed its routing gate on five figures (setup -0.030 ns against +0.15 ns, hold at ff +0.046 ns against +0.10 ns, register clock pin slew 0.218 ns against 0.215 ns, arrival spread 0.661 and 0.989 ns against 0.45 ns) and was routed with `ROUTE_GATE=measure` to measure the rest of the chain. A clean checkout's `make` stops at the gate.
-- The ECO stage: its repair (58 buffers, 156 resized cells) took slew pins from 2,386 to 673, but its route of the changed nets, in a session that reads the routed database back, left 153 clock nets in pieces, as 14_eco_shift did; the stage stops on that. The final database above skips it.
-- Slew: 2,391 pins over at ss in sign-off, the worst on the test_mode net, which case analysis keeps out of repair in the chain.
+- The routing gate. The first run of the chain missed it on five figures and was routed with `ROUTE_GATE=measure`, so a clean checkout's `make` stops at the gate there. The third run (045f046, runs/closure_chain_second.rst) balances the tree again on the global route's parasitics: the arrival spread at ss fell to 0.329 ns (`clk_core`) and 0.472 ns (`clk_pix`) against 0.661 and 0.989 ns, and register clock pins to 0.190 ns at ss; setup reached +0.181 ns after repair. Its hold repair on the route was still running when this was written, and that run has not been routed.
+- Repair on the global route is slow: every buffer that the resizer adds is routed again at once, so the hold repair of 2,078 endpoints ran for over 40 minutes. Two earlier attempts, at 11a7a00 and 33eced3, were stopped (runs/closure_chain_second.rst), the second on 601 scan enable pins that the flow's constraints timed as a core to pixel crossing; those paths now get the 40 ns shift period in the flow's mode.
+- The ECO stage: its route now holds every clock wire as a blockage in a scratch session and copies the changed wires back. A trial on the first run's routed database left 0 router violations, 0 changed clock shapes and 0 nets in pieces; the full stage has not run with it.
+- Slew: 2,391 pins over at ss in sign-off on the first run's database, the worst on the `test_mode` net. The third run repairs that net at placement and splits wires at 500 um there.
+- Clock trunks: with the own checks' clock net search corrected (it had stopped at the balance delay cells), 73.70% of the trunk wire is at the rule on the first run's database. The third run gives every trunk net the rule and buffers the `clk_pix` pin.
 - Clock gate radius: 34 gates have registers beyond 150 um after the tree's legalization and repairs.
-- Clock trunks are routed at the default width in global routing, where the wide rule made the router restart net by net (GRT-0273); they get the rule back for detailed routing.
-- The timing models of `make views` carry no derates, and the integration trial has run only on the views of the first pass, where it fails on them and on the open clock nets.
+- Integration trial: 18 of 19 checks pass on the views of the first run's final database. The `clk_pix` clock-to-output arcs are 0.052 ns late against 0.050 ns, through the unbuffered `clk_pix` pin net.
+- `make signoff` has not run from a clean checkout on a closed chain, and release 1.0 has not been made.
 
 ## Documents
 
@@ -65,7 +67,7 @@ The installed `signoff` command is the project's sign-off, configured in `signof
 make ci              # the test command that CI runs
 make place           # synthesis through detailed placement in build/flow
 make cts groute      # clock tree and global route, with the congestion picture
-make droute eco final  # detailed route, timing repair on it, fill, final database, netlist and GDS
+make droute eco final  # detailed route, the ECO stage on it, final database, netlist and GDS
 make bench           # the testbench runs in Verilator
 make xcheck          # four-state simulation in Icarus
 make scan-shift      # shift through every scan chain of the final netlist
@@ -77,7 +79,7 @@ make signoff         # the full sign-off run and the project's own checks
 
 `make ci` runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage`, the flow through global placement (where the scan chains are stitched), the floorplan check and `signoff run --early` on the globally placed database, the four-state simulation with its self-test, and the model self-test. The flow runs on one half of the cores and the simulations on the other half. When both have ended, the two checks of the placed database get every core. Every step runs even when another fails. The log gives each step's output and time, and closes with the count of steps passed and failed.
 
-A CI run on 4 cores from a clean checkout of ef83719 with these targets took 1,512 s. On 6 cores (3 for the flow, 3 for the simulations) a clean checkout of b95bb1a passed all 7 steps in 1,475 s of steps (`ci-place` 1,350 s, then `check-floorplan` 11 s and `early` 114 s; `signoff-ci` 359 s and the simulations 52 s beside the flow). The times on 4 cores:
+A CI run on 8 cores (4 for the flow, 4 for the simulations) from a clean checkout of 045f046 passed all 7 steps in 1,495 s: `ci-place` 1,367 s, then `check-floorplan` 9 s and `early` 119 s; `signoff-ci` 335 s and the simulations 64 s beside the flow. The 20-minute aim is missed by global placement. The times of an earlier run on 4 cores, at ef83719:
 
 | Step | Cores | Time (s) |
 |---|---|---|
