@@ -152,7 +152,11 @@ report_clock_skew -setup -scenes slow
 report_clock_skew -hold -scenes fast
 
 # TIMING REPAIR
-repair_timing -setup -hold -hold_margin 0.1
+# The global route's parasitics take hold at ff about 0.14 ns below this estimate (third
+# run of the chain: +0.092 ns here, -0.051 ns on the route), and the route's own repair
+# needs 0.15 ns, where each delay buffer is routed again at once. Hold is repaired to
+# 0.3 ns here, where a repair is cheap.
+repair_timing -setup -hold -hold_margin 0.3
 detailed_placement -max_displacement {400 100}
 detour_macro_crossings sky130_fd_sc_hd__buf_4 detour_tree
 detailed_placement -max_displacement {400 100}

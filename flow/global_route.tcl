@@ -64,17 +64,6 @@ insert_buffer -net clk_pix -load_pins [get_pins -of_objects [get_nets clk_pix] -
 detailed_placement -max_displacement {100 20}
 global_route -end_incremental -allow_congestion
 
-# ANTENNAS
-# Antenna repair comes ahead of the clock and timing repair, so that both see its
-# jumpers and diodes. After the repair in the chain's first run it took setup from
-# +0.158 to -0.030 ns and left hold at ff at +0.030 ns.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
-check_placement -verbose
-global_connect
-
-estimate_parasitics -global_routing
-puts "report: 10_global_route before_repair setup_slack [path_slack max -scenes slow] hold_slack_fast [path_slack min -scenes fast] hold_slack_slow [path_slack min -scenes slow]"
-
 # CLOCK ON THE ROUTE
 # On the route's parasitics the register clock pins reached 0.218 ns at ss (0.173 ns at
 # the tree) and the clk_pix arrival spread 0.989 ns (0.495 ns), because the delay cells
@@ -89,6 +78,26 @@ foreach clock {clk_core clk_pix} {
   balance_clock_latency $clock 6 global_routing
 }
 clock_report 10_global_route_tree
+
+# SECOND ROUTE
+# The incremental routes of the clock changes leave overflow behind (GRT-0115), and the
+# resizer routes every later move again at once, through the router's passes against
+# overflow. In the third run of the chain that kept the hold repair on 2,078 endpoints
+# going for over 40 minutes. The whole design is routed again here with those passes,
+# ahead of antenna repair and the repairs.
+tee -variable route_log [list global_route -allow_congestion -congestion_iterations 30 -verbose]
+puts "report: 10_global_route second_overflow [route_overflow $route_log]"
+
+# ANTENNAS
+# Antenna repair comes ahead of the timing repair, so that it sees the jumpers and
+# diodes. After the repair in the chain's first run they took setup from +0.158 to
+# -0.030 ns and left hold at ff at +0.030 ns.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+puts "report: 10_global_route before_repair setup_slack [path_slack max -scenes slow] hold_slack_fast [path_slack min -scenes fast] hold_slack_slow [path_slack min -scenes slow]"
 
 # ELECTRICAL REPAIR ON THE ROUTE
 # test_mode's case is lifted for the repair, as at placement. The repair keeps a margin
