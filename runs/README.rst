@@ -225,6 +225,22 @@ SRAMs' typical Liberty view are estimates.
      - not routed
      - not routed
      - 719,334 of cells, 47.50%
+   * - ``closure_chain_second.rst``, third run at 045f046, global route
+     - global route with repair, functional mode only
+     - +0.164 (``clk_core``, global route estimate)
+     - 0
+     - 0.051
+     - 94 after the repair's incremental route
+     - not routed
+     - 783,074 of cells, 48.33%
+   * - ``closure_chain_second.rst``, fourth run at 2a89db6, tree
+     - clock tree, shift repair
+     - +0.041 (placement estimate)
+     - 0
+     - 0.217
+     - not routed
+     - not routed
+     - 779,615 of cells, 48.29%
 
 The slacks at placement use parasitics estimated from the placement, and the
 SRAM paths rest on the typical view, so they are estimates. ``clk_pix`` had

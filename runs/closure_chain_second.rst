@@ -245,10 +245,91 @@ adds a clkbuf_2 (0.53 ns) only where a branch lies more than 0.32 ns below the
 latest, so ``clk_pix``, whose latest branch stands alone, keeps 0.472 ns. A
 finer step is the next change there.
 
-The hold repair on the route works on 2,078 endpoints with its 0.15 ns margin,
-and every delay buffer that it adds is routed again at once on the route's
-parasitics (``updateDirtyRoutes`` in every sample of its stack), so it ran for
-over 40 minutes. The tree stage's own hold repair uses a 0.1 ns margin on
-placement estimates, against which the route's parasitics take hold at ff down
-to -0.051 ns. A larger margin at the tree, where a repair is cheap, is the
-next change there.
+The hold repair on the route ran for 55 minutes on 2,078 endpoints below its
+0.15 ns margin and inserted 13 buffers (RSZ-0064, "Unable to repair all hold
+checks within margin"). In every sample of its stack the resizer was waiting
+on the router's incremental update (``updateDirtyRoutes``) inside its passes
+against overflow: the incremental routes of the clock changes had left the
+route congested (GRT-0115 after each of them), and every later move paid for
+it. The incremental route after the repair ended with 94 overflows.
+
+::
+
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  [INFO RSZ-0032] Inserted 13 hold buffers.
+  Total          2956608        662111           22.39%             3 /  5 / 94
+  report: 10_global_route overflow 94
+  report: 10_global_route new_wide_rule_nets 397
+  report: 10_global_route trunks_off_layers 16
+  report: 10_global_route setup_slack_all 0.164
+  report: 10_global_route hold_slack_fast 0.051
+  report: 10_global_route arrival_spread_clk_core_slow 0.459
+  report: 10_global_route arrival_spread_clk_pix_slow 0.507
+  report: 10_global_route clock_pin_slew_max 0.189
+
+The stage saved its database and then stopped on a line of its own script,
+which had been edited in the checkout while it ran (the tool reads a script
+as it executes it), so the shift session did not run. Against the routing
+gate the stage misses on overflow (94 against 0), hold at ff (+0.051 against
++0.10 ns) and the arrival spread at ss (0.459 and 0.507 against 0.45 ns). It
+meets setup (+0.164 ns) and the register clock pin slew (0.189 ns). It was not
+routed.
+
+.. list-table:: Global route, first run and third run, at the end of the stage
+   :header-rows: 1
+
+   * - figure
+     - first run (da9d119)
+     - third run (045f046)
+     - gate
+   * - overflow
+     - 0
+     - 94
+     - 0
+   * - setup at ss
+     - -0.030 ns
+     - +0.164 ns
+     - +0.15 ns
+   * - hold at ff
+     - +0.030 ns (+0.046 after the shift session)
+     - +0.051 ns
+     - +0.10 ns
+   * - arrival spread at ss, ``clk_core`` and ``clk_pix``
+     - 0.661, 0.989 ns
+     - 0.459, 0.507 ns
+     - 0.45 ns
+   * - register clock pin slew at ss
+     - 0.218 ns
+     - 0.189 ns
+     - 0.215 ns
+   * - cells, utilization
+     - 92,501, 48.02%
+     - 94,581, 48.33%
+     -
+
+Fourth run (2a89db6)
+--------------------
+
+Two changes follow from the third run, and a fourth run from the tree began
+in a second checkout with the third run's placement (the placement scripts are
+unchanged):
+
+- The tree stage repairs hold to 0.3 ns on placement estimates, since the
+  route's parasitics took hold at ff 0.14 ns lower (+0.092 ns at the tree,
+  -0.051 ns on the route) and a repair at the tree costs no routing.
+- After the clock changes on the route, the whole design is routed again with
+  the passes against overflow, so that the repairs start from a route without
+  overflow.
+
+::
+
+  report: 09_cts hold_slack_fast 0.217
+  report: 09_cts setup_slack_all 0.041
+  report: 09_cts cells 90779
+  report: 09_cts utilization_pct 48.29
+  report: 09_cts arrival_spread_clk_core_slow 0.519
+  report: 09_cts arrival_spread_clk_pix_slow 0.475
+
+The tree's hold repair stopped at +0.217 ns and added about 6,000 cells
+(90,779 against 84,758 in the third run). Its global route was running when
+this was written.
