@@ -241,6 +241,14 @@ SRAMs' typical Liberty view are estimates.
      - not routed
      - not routed
      - 779,615 of cells, 48.29%
+   * - ``closure_chain_second.rst``, fourth run at 2a89db6, global route
+     - global route, stopped by EST-0104 before its repairs
+     - -0.571 (global route estimate, before repair)
+     - not measured
+     - 0.100 (before repair)
+     - 0 after the second route
+     - not routed
+     - not measured
 
 The slacks at placement use parasitics estimated from the placement, and the
 SRAM paths rest on the typical view, so they are estimates. ``clk_pix`` had

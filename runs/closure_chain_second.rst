@@ -331,5 +331,36 @@ unchanged):
   report: 09_cts arrival_spread_clk_pix_slow 0.475
 
 The tree's hold repair stopped at +0.217 ns and added about 6,000 cells
-(90,779 against 84,758 in the third run). Its global route was running when
-this was written.
+(90,779 against 84,758 in the third run).
+
+::
+
+  report: 10_global_route first_overflow 0
+  report: route_clock_split nets 7 buffers 11
+  report: 10_global_route_tree arrival_spread_clk_core_slow 0.328
+  report: 10_global_route_tree arrival_spread_clk_pix_slow 0.422
+  report: 10_global_route_tree clock_pin_slew_max 0.188
+  report: 10_global_route second_overflow 0
+  report: 10_global_route before_repair setup_slack -0.571 hold_slack_fast 0.100 hold_slack_slow 0.291
+  [ERROR EST-0104] inconsistent parasitics state
+  Error: global_route.tcl, 109 EST-0104
+
+On the route, after the balance and the second route, every clock figure of
+the gate is met (spread 0.328 and 0.422 ns at ss, clock pins 0.188 ns), the
+route has no overflow, and hold at ff stands at +0.100 ns before any repair
+on the route (-0.051 ns in the third run). The stage then stopped in its
+first ``repair_design`` with EST-0104: the parasitics estimator does not
+accept a complete global route after the incremental ones in the same
+session. The next change splits the stage there, so that the repairs run in a
+session of their own on the saved route.
+
+Full ECO stage on the first run's routed database
+-------------------------------------------------
+
+The ECO stage at 045f046 ran on a copy of the first run's routed database
+with 3 threads. Its repair made the same change set as before (58 buffers,
+156 resized cells, 1,550 changed nets, 8 leaf nets that follow a moved
+register). In the scratch route with every other clock wire as a blockage the
+router reached 5 violations by its fourth pass and kept 5 through 39 passes
+of stubborn tiles; the run had not ended when this was written. With the
+stage's check on router violations it cannot pass with them.
