@@ -98,7 +98,14 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 endef
 
 $(eval $(call repaired_stage,09_cts,cts.tcl,$(FLOW_DIR)/08_detail_place.odb,flow/clone_gates.tcl flow/clock_report.tcl flow/clock_balance.tcl flow/clock_slew.tcl flow/detour.tcl))
-$(eval $(call repaired_stage,10_global_route,global_route.tcl,$(FLOW_DIR)/09_cts.odb,flow/clock_report.tcl flow/clock_balance.tcl flow/clock_slew.tcl))
+# The global route's repairs run in a session of their own on the saved route.
+$(FLOW_DIR)/10_global_route.sum: $(FLOW_DIR)/09_cts.odb flow/global_route.tcl flow/route_repair.tcl flow/repair_shift.tcl flow/clock_report.tcl flow/clock_balance.tcl flow/clock_slew.tcl $(FLOW_COMMON) $(FLOW_DIR)/grade/grade.tcl FORCE
+	$(hash_inputs)
+
+$(FLOW_DIR)/10_global_route.odb: $(FLOW_DIR)/10_global_route.sum
+	$(call run_stage,flow/global_route.tcl,10_global_route)
+	$(call run_stage,flow/route_repair.tcl,10_global_route_repair)
+	$(call run_stage,flow/repair_shift.tcl,10_global_route_shift,STAGE=10_global_route)
 
 # Detailed routing is most of the run time and takes its own thread count.
 ROUTE_THREADS ?= 8

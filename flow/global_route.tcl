@@ -99,46 +99,6 @@ global_connect
 estimate_parasitics -global_routing
 puts "report: 10_global_route before_repair setup_slack [path_slack max -scenes slow] hold_slack_fast [path_slack min -scenes fast] hold_slack_slow [path_slack min -scenes slow]"
 
-# ELECTRICAL REPAIR ON THE ROUTE
-# test_mode's case is lifted for the repair, as at placement. The repair keeps a margin
-# for the detailed route. Each repeater that it adds is routed again at once on the
-# route's parasitics, which made a repair that also split wires at 500 um take 35
-# minutes, so long wires are split at placement.
-estimate_parasitics -global_routing
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports test_mode]
-global_route -start_incremental -allow_congestion
-detailed_placement -max_displacement {100 20}
-global_route -end_incremental -allow_congestion
-
-# TIMING REPAIR ON THE ROUTE
-# Setup and hold are repaired on the route's own parasitics, with the margins from which
-# detailed routing starts, and the nets that the repair changed are routed again.
-# The hold margin leaves room for the route of the repair's own buffers, which took
-# 0.03 ns of a 0.12 ns margin in the first run.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin [expr {$route_gate_setup + 0.02}]
-repair_timing -hold -hold_margin [expr {$route_gate_hold + 0.05}]
-global_route -start_incremental -allow_congestion
-detailed_placement -max_displacement {100 20}
-tee -variable route_log [list global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $flow_dir/10_global_route.congestion.rpt]
-check_placement -verbose
-global_connect
-
-set overflow [route_overflow $route_log]
-set channel [open $flow_dir/10_global_route.overflow w]
-puts $channel $overflow
-close $channel
-puts "report: 10_global_route overflow $overflow"
-
-# Antennas on the nets that the repairs added or lengthened
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
-check_placement -verbose
-global_connect
-check_antennas -report_file $flow_dir/10_global_route.antenna.rpt
-
 # WIDE RULE BACK
 # The trunks of the tree get their rule back, and the nets that the split and the
 # balance above turned into trunks take it too.
@@ -157,13 +117,7 @@ dict for {name kind} [clock_nets] {
 }
 puts "report: 10_global_route new_wide_rule_nets $new_trunks"
 
-# TRUNK LAYERS
-set misses [trunk_layer_misses $grade_clock_layers]
-puts "report: 10_global_route trunks_off_layers [llength $misses]"
-foreach name [lrange $misses 0 9] { puts "trunk off $grade_clock_layers: $name" }
-
-estimate_parasitics -global_routing
-report_wire_length -global_route -summary
-stage_report 10_global_route
+# The repairs run in a session of their own on the saved route (flow/route_repair.tcl).
+# In one session with the incremental routes above and the second complete route, the
+# first repair stopped on EST-0104 (inconsistent parasitics state).
 save_stage 10_global_route
-clock_report 10_global_route

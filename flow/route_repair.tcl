@@ -1,0 +1,88 @@
+source flow/load.tcl
+source flow/report.tcl
+source flow/clock_report.tcl
+load_design $flow_dir/10_global_route.odb
+set ::clock_tree_built 1
+constrain
+
+foreach master $padded_masters {
+  set_placement_padding -masters $master -left 1 -right 1
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+# The trunks are routed at the default width here too, as in flow/global_route.tcl
+set block [ord::get_db_block]
+set wide_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  lappend wide_nets [list $net $rule]
+  $net setNonDefaultRule NULL
+}
+
+proc route_overflow {log} {
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+    error "route_repair: no total overflow in the router's congestion report"
+  }
+  return $overflow
+}
+
+# ELECTRICAL REPAIR ON THE ROUTE
+# test_mode's case is lifted for the repair, as at placement. The repair keeps a margin
+# for the detailed route. Each repeater that it adds is routed again at once on the
+# route's parasitics, which made a repair that also split wires at 500 um take 35
+# minutes, so long wires are split at placement.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports test_mode]
+global_route -start_incremental -allow_congestion
+detailed_placement -max_displacement {100 20}
+global_route -end_incremental -allow_congestion
+
+# TIMING REPAIR ON THE ROUTE
+# Setup and hold are repaired on the route's own parasitics, with the margins from which
+# detailed routing starts, and the nets that the repair changed are routed again.
+# The hold margin leaves room for the route of the repair's own buffers, which took
+# 0.03 ns of a 0.12 ns margin in the first run.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin [expr {$route_gate_setup + 0.02}]
+repair_timing -hold -hold_margin [expr {$route_gate_hold + 0.05}]
+global_route -start_incremental -allow_congestion
+detailed_placement -max_displacement {100 20}
+tee -variable route_log [list global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $flow_dir/10_global_route.congestion.rpt]
+check_placement -verbose
+global_connect
+
+set overflow [route_overflow $route_log]
+set channel [open $flow_dir/10_global_route.overflow w]
+puts $channel $overflow
+close $channel
+puts "report: 10_global_route overflow $overflow"
+
+# Antennas on the nets that the repairs added or lengthened
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+global_connect
+check_antennas -report_file $flow_dir/10_global_route.antenna.rpt
+
+foreach entry $wide_nets {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
+}
+
+# TRUNK LAYERS
+set misses [trunk_layer_misses $grade_clock_layers]
+puts "report: 10_global_route trunks_off_layers [llength $misses]"
+foreach name [lrange $misses 0 9] { puts "trunk off $grade_clock_layers: $name" }
+
+estimate_parasitics -global_routing
+report_wire_length -global_route -summary
+stage_report 10_global_route
+save_stage 10_global_route
+clock_report 10_global_route
