@@ -351,8 +351,11 @@ route has no overflow, and hold at ff stands at +0.100 ns before any repair
 on the route (-0.051 ns in the third run). The stage then stopped in its
 first ``repair_design`` with EST-0104: the parasitics estimator does not
 accept a complete global route after the incremental ones in the same
-session. The next change splits the stage there, so that the repairs run in a
-session of their own on the saved route.
+session. At c4e47d9 the stage is split there: the first session saves the
+route with its clock changes, second route and antenna repair, and the repairs
+run in a session of their own (``flow/route_repair.tcl``) on the saved route,
+as the shift session already did. A fifth run of the global route stage at
+that commit, on the fourth run's tree, began in the second checkout.
 
 Full ECO stage on the first run's routed database
 -------------------------------------------------
