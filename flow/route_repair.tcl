@@ -36,12 +36,14 @@ proc route_overflow {log} {
 # for the detailed route. Each repeater that it adds is routed again at once on the
 # route's parasitics, which made a repair that also split wires at 500 um take 35
 # minutes, so long wires are split at placement.
+# The repair's buffers are legalized within 400 sites and 100 rows. Within 100 and 20,
+# three of them found no place after the tree's hold buffers (DPL-0036).
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental -allow_congestion
-detailed_placement -max_displacement {100 20}
+detailed_placement -max_displacement {400 100}
 global_route -end_incremental -allow_congestion
 
 # TIMING REPAIR ON THE ROUTE
@@ -53,7 +55,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin [expr {$route_gate_setup + 0.02}]
 repair_timing -hold -hold_margin [expr {$route_gate_hold + 0.05}]
 global_route -start_incremental -allow_congestion
-detailed_placement -max_displacement {100 20}
+detailed_placement -max_displacement {400 100}
 tee -variable route_log [list global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $flow_dir/10_global_route.congestion.rpt]
 check_placement -verbose
