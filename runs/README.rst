@@ -249,6 +249,14 @@ SRAMs' typical Liberty view are estimates.
      - 0 after the second route
      - not routed
      - not measured
+   * - ``closure_chain_second.rst``, fifth run at c4e47d9 (split stage, repair session by hand), global route
+     - global route with repair, functional mode only
+     - +0.185 (global route estimate)
+     - 0
+     - 0.127
+     - 0 in a router that held 2.57% of the usage, so not a figure of the whole route
+     - not routed
+     - 808,681 of cells, 48.67%
 
 The slacks at placement use parasitics estimated from the placement, and the
 SRAM paths rest on the typical view, so they are estimates. ``clk_pix`` had

@@ -354,8 +354,48 @@ accept a complete global route after the incremental ones in the same
 session. At c4e47d9 the stage is split there: the first session saves the
 route with its clock changes, second route and antenna repair, and the repairs
 run in a session of their own (``flow/route_repair.tcl``) on the saved route,
-as the shift session already did. A fifth run of the global route stage at
-that commit, on the fourth run's tree, began in the second checkout.
+as the shift session already did.
+
+Fifth run: the split stage on the fourth run's tree
+---------------------------------------------------
+
+The first session of the split stage (c4e47d9) repeated the fourth run's
+figures and saved the route (second route: 0 overflow, 22.61% of the
+resources used). Its repair session stopped on three of the repair's buffers
+that found no place within 100 sites and 20 rows (DPL-0036); with 400 sites
+and 100 rows it was run again by hand on the saved route (the make target
+would have repeated the first session too) and finished in about 15 minutes:
+
+::
+
+  [INFO RSZ-0038] Inserted 437 buffers in 482 nets.
+    final | ... |    0.188 |  0.0 |  0.0 |   0 | u_status/entry\[54\]$_DFF_PN0_/D
+  [INFO RSZ-0046] Found 14 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 15 hold buffers.
+  Total          2956555         75936            2.57%             0 /  0 /  0
+  report: 10_global_route overflow 0
+  report: 10_global_route setup_slack_all 0.185
+  report: 10_global_route hold_slack_fast 0.127
+  report: 10_global_route arrival_spread_clk_core_slow 0.516
+  report: 10_global_route arrival_spread_clk_pix_slow 0.628
+  report: 10_global_route clock_pin_slew_max 0.191
+
+Setup, hold and the register clock pins now meet the gate (+0.185, +0.127,
+0.191 ns), and the repairs took 15 minutes where the third run's took over an
+hour. Two findings stand against the result:
+
+- The repair session's router counts 2.57% of the resources as used, against
+  22.61% when the first session saved the route. A router started from a saved
+  database holds only the nets that it routes again, so its overflow figure
+  says nothing about the rest of the route. The shift session, which the first
+  run's gate took its overflow from, starts the same way. The overflow figure
+  for the gate must come from a session that holds the whole route.
+- The arrival spread at ss rose from 0.328 and 0.422 ns after the balance to
+  0.516 and 0.628 ns. The balance was measured before the second complete
+  route, which routes the clock nets again, so the balance has to follow the
+  second route (or be measured and trimmed again after it).
+
+This run was not routed.
 
 Full ECO stage on the first run's routed database
 -------------------------------------------------
