@@ -404,6 +404,8 @@ The ECO stage at 045f046 ran on a copy of the first run's routed database
 with 3 threads. Its repair made the same change set as before (58 buffers,
 156 resized cells, 1,550 changed nets, 8 leaf nets that follow a moved
 register). In the scratch route with every other clock wire as a blockage the
-router reached 5 violations by its fourth pass and kept 5 through 39 passes
-of stubborn tiles; the run had not ended when this was written. With the
-stage's check on router violations it cannot pass with them.
+router reached 5 violations by its fourth pass and kept 5 or 6 through 51
+passes of stubborn tiles, after which the run was stopped. With the stage's
+check on router violations it cannot pass with them. Which shapes the
+violations lie against was not read; the router's report is written only at
+the end of the route.

@@ -46,7 +46,7 @@ Open:
 
 - The routing gate. The first run of the chain missed it on five figures and was routed with `ROUTE_GATE=measure`, so a clean checkout's `make` stops at the gate there. The third run (045f046, runs/closure_chain_second.rst) balances the tree again on the global route's parasitics and reached setup +0.164 ns, register clock pins 0.189 ns, and an arrival spread of 0.459 and 0.507 ns at ss (0.661 and 0.989 ns before), but missed the gate on 94 overflows and hold at ff (+0.051 ns), and was not routed. A fourth run (2a89db6) repairs hold at the tree and routes the design again before the route's repairs, and a fifth (c4e47d9) runs those repairs in a session of their own: setup +0.185 ns, hold at ff +0.127 ns and clock pins 0.191 ns meet the gate, but the spread rose to 0.516 and 0.628 ns because the second route follows the balance, and the repair session's router held only 2.57% of the route, so its overflow figure does not count. Neither run was routed.
 - Repair on the global route is slow: every change that the resizer makes is routed again at once, through the router's passes against overflow once the route is congested, so the third run's hold repair took 55 minutes for 13 buffers. Two earlier attempts, at 11a7a00 and 33eced3, were stopped (runs/closure_chain_second.rst), the second on 601 scan enable pins that the flow's constraints timed as a core to pixel crossing; those paths now get the 40 ns shift period in the flow's mode.
-- The ECO stage: its route now holds every clock wire as a blockage in a scratch session and copies the changed wires back. A trial on the first run's routed database left 0 router violations, 0 changed clock shapes and 0 nets in pieces. The full stage on that database (1,550 changed nets) kept 5 router violations through 39 passes and had not ended.
+- The ECO stage: its route now holds every clock wire as a blockage in a scratch session and copies the changed wires back. A trial on the first run's routed database left 0 router violations, 0 changed clock shapes and 0 nets in pieces. The full stage on that database (1,550 changed nets) kept 5 or 6 router violations through 51 passes and was stopped.
 - Slew: 2,391 pins over at ss in sign-off on the first run's database, the worst on the `test_mode` net. The third run repairs that net at placement and splits wires at 500 um there.
 - Clock trunks: with the own checks' clock net search corrected (it had stopped at the balance delay cells), 73.70% of the trunk wire is at the rule on the first run's database. The third run gives every trunk net the rule and buffers the `clk_pix` pin.
 - Clock gate radius: 34 gates have registers beyond 150 um after the tree's legalization and repairs.
