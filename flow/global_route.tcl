@@ -64,44 +64,21 @@ insert_buffer -net clk_pix -load_pins [get_pins -of_objects [get_nets clk_pix] -
 detailed_placement -max_displacement {100 20}
 global_route -end_incremental -allow_congestion
 
-# CLOCK ON THE ROUTE
+# SLOW CLOCK LEAVES ON THE ROUTE
 # On the route's parasitics the register clock pins reached 0.218 ns at ss (0.173 ns at
-# the tree) and the clk_pix arrival spread 0.989 ns (0.495 ns), because the delay cells
-# of the tree's balance drive longer wires than the placement estimate gave them. The
-# slow leaves are split and the branches balanced again on the route, each change routed
-# before it is timed.
+# the tree), because the delay cells of the tree's balance drive longer wires than the
+# placement estimate gave them. The slow leaves are split here, each change routed before
+# it is timed. The branches are balanced again in the repair session, after the complete
+# route that clears what these incremental routes leave (flow/route_repair.tcl).
 global_route -start_incremental -allow_congestion
 split_slow_clock_nets 0.19 150 sky130_fd_sc_hd__clkbuf_8 route_clock_split global_routing
 detailed_placement -max_displacement {100 20}
 global_route -end_incremental -allow_congestion
-foreach clock {clk_core clk_pix} {
-  balance_clock_latency $clock 6 global_routing
-}
-clock_report 10_global_route_tree
-
-# SECOND ROUTE
-# The incremental routes of the clock changes leave overflow behind (GRT-0115), and the
-# resizer routes every later move again at once, through the router's passes against
-# overflow. In the third run of the chain that kept the hold repair on 2,078 endpoints
-# going for over 40 minutes. The whole design is routed again here with those passes,
-# ahead of antenna repair and the repairs.
-tee -variable route_log [list global_route -allow_congestion -congestion_iterations 30 -verbose]
-puts "report: 10_global_route second_overflow [route_overflow $route_log]"
-
-# ANTENNAS
-# Antenna repair comes ahead of the timing repair, so that it sees the jumpers and
-# diodes. After the repair in the chain's first run they took setup from +0.158 to
-# -0.030 ns and left hold at ff at +0.030 ns.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
-check_placement -verbose
-global_connect
-
-estimate_parasitics -global_routing
-puts "report: 10_global_route before_repair setup_slack [path_slack max -scenes slow] hold_slack_fast [path_slack min -scenes fast] hold_slack_slow [path_slack min -scenes slow]"
+clock_report 10_global_route_split
 
 # WIDE RULE BACK
-# The trunks of the tree get their rule back, and the nets that the split and the
-# balance above turned into trunks take it too.
+# The trunks of the tree get their rule back, and the nets that the split above turned
+# into trunks take it too.
 set wide_rule [lindex $wide_nets 0 1]
 foreach entry $wide_nets {
   lassign $entry net rule
@@ -117,7 +94,8 @@ dict for {name kind} [clock_nets] {
 }
 puts "report: 10_global_route new_wide_rule_nets $new_trunks"
 
-# The repairs run in a session of their own on the saved route (flow/route_repair.tcl).
-# In one session with the incremental routes above and the second complete route, the
-# first repair stopped on EST-0104 (inconsistent parasitics state).
+# The complete second route, the balance and the repairs run in a session of their own
+# on the saved route (flow/route_repair.tcl). In one session with the incremental routes
+# above, the first repair after a second complete route stopped on EST-0104 (inconsistent
+# parasitics state).
 save_stage 10_global_route

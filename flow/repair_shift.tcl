@@ -31,18 +31,25 @@ if {$routed} {
 }
 repair_timing -setup -setup_margin [expr {$route_gate_setup + 0.02}]
 repair_timing -hold -hold_margin [expr {$route_gate_hold + 0.02}]
-detailed_placement -max_displacement {100 20}
+# On the route the repair's buffers are legalized within 400 sites and 100 rows, as in
+# flow/route_repair.tcl, where three found no place within 100 and 20 (DPL-0036).
+if {$routed} {
+  detailed_placement -max_displacement {400 100}
+} else {
+  detailed_placement -max_displacement {100 20}
+}
 check_placement -verbose
 global_connect
 if {$routed} {
+  # This session's router holds only the nets that it routes again, so its overflow
+  # says nothing about the whole route: the routing gate takes the figure of the repair
+  # session (flow/route_repair.tcl), which routes the whole design first. The count here
+  # is printed for the record only.
   tee -variable route_log [list global_route -end_incremental -allow_congestion -verbose]
   if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
     error "repair_shift: no total overflow in the router's congestion report"
   }
-  set channel [open $flow_dir/$stage.overflow w]
-  puts $channel $overflow
-  close $channel
-  puts "report: ${stage}_shift overflow $overflow"
+  puts "report: ${stage}_shift overflow_of_rerouted_nets_only $overflow"
 }
 estimate
 

@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/report.tcl
 source flow/clock_report.tcl
+source flow/clock_balance.tcl
 load_design $flow_dir/10_global_route.odb
 set ::clock_tree_built 1
 constrain
@@ -30,6 +31,36 @@ proc route_overflow {log} {
   }
   return $overflow
 }
+
+# SECOND ROUTE
+# The incremental routes of the first session's clock changes leave overflow behind
+# (GRT-0115), and the resizer routes every later move again at once, through the
+# router's passes against overflow (in the chain's third run that kept the hold repair
+# going for over 40 minutes). The whole design is routed again here with those passes.
+# A router started from a saved database holds only the nets that it routes again (2.57%
+# of the resources used against 22.61% in the fifth run's repair session), so this
+# complete route also makes the session's overflow figures count for the whole route.
+tee -variable route_log [list global_route -allow_congestion -congestion_iterations 30 -verbose]
+puts "report: 10_global_route second_overflow [route_overflow $route_log]"
+
+# ANTENNAS
+# Antenna repair comes ahead of the timing repair, so that it sees the jumpers and
+# diodes. After the repair in the chain's first run they took setup from +0.158 to
+# -0.030 ns and left hold at ff at +0.030 ns.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+global_connect
+
+# CLOCK BALANCE ON THE ROUTE
+# The clk_pix arrival spread reached 0.989 ns on the first run's route (0.495 ns at the
+# tree), since the tree's delay cells drive longer wires than the placement estimate gave
+# them. The branches are balanced on the route's parasitics, after the complete route:
+# in the fourth and fifth runs a balance ahead of the second route reached 0.328 and
+# 0.422 ns, and that route took the spread back to 0.516 and 0.628 ns.
+foreach clock {clk_core clk_pix} {
+  balance_clock_latency $clock 6 global_routing
+}
+clock_report 10_global_route_tree
 
 # ELECTRICAL REPAIR ON THE ROUTE
 # test_mode's case is lifted for the repair, as at placement. The repair keeps a margin
@@ -73,10 +104,21 @@ check_placement -verbose
 global_connect
 check_antennas -report_file $flow_dir/10_global_route.antenna.rpt
 
+set wide_rule [lindex $wide_nets 0 1]
 foreach entry $wide_nets {
   lassign $entry net rule
   $net setNonDefaultRule $rule
 }
+# Nets that the balance turned into trunks take the rule too.
+set new_trunks 0
+dict for {name kind} [clock_nets] {
+  if {$kind ne "trunk"} continue
+  set net [$block findNet $name]
+  if {[$net getNonDefaultRule] ne "NULL"} continue
+  $net setNonDefaultRule $wide_rule
+  incr new_trunks
+}
+puts "report: 10_global_route new_wide_rule_nets $new_trunks"
 
 # TRUNK LAYERS
 set misses [trunk_layer_misses $grade_clock_layers]
