@@ -62,6 +62,33 @@ foreach clock {clk_core clk_pix} {
 }
 clock_report 10_global_route_tree
 
+# LEGALIZATION OF CHANGED CELLS
+# Cells that kept their master and place are locked while the new and resized ones are
+# legalized, so that registers and clock buffers stay where the balance timed them. With
+# every cell free to move, the clk_pix arrival spread rose from 0.379 to 0.508 ns at ss
+# between the balance and the end of the repairs (run at e29d36e), as moved clock pins
+# took their nets to the incremental route.
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+proc legalize_changed {snapshot} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $snapshot $name]} continue
+    if {[dict get $snapshot $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement -max_displacement {400 100}
+  foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
 # ELECTRICAL REPAIR ON THE ROUTE
 # test_mode's case is lifted for the repair, as at placement. The repair keeps a margin
 # for the detailed route. Each repeater that it adds is routed again at once on the
@@ -69,13 +96,36 @@ clock_report 10_global_route_tree
 # minutes, so long wires are split at placement.
 # The repair's buffers are legalized within 400 sites and 100 rows. Within 100 and 20,
 # three of them found no place after the tree's hold buffers (DPL-0036).
-estimate_parasitics -global_routing
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports test_mode]
+proc repair_electrical {{report ""}} {
+  estimate_parasitics -global_routing
+  set snapshot [cell_snapshot]
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports test_mode]
+  global_route -start_incremental -allow_congestion
+  legalize_changed $snapshot
+  if {$report eq ""} {
+    global_route -end_incremental -allow_congestion
+    return
+  }
+  tee -variable ::route_log [list global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report]
+}
+
+# TIE CELLS
+# Synthesis leaves one tie cell for a constant that reaches many pins: in the run at
+# e29d36e one conb_1 in u_recon drove 320 adder inputs across the block, 1.85 pF at
+# 3.18 ns of slew at ss, which repair_design leaves alone. Each load gets a tie cell of
+# its own beside it. Tie nets carry no transitions, but the slew limit holds on every pin.
+set snapshot [cell_snapshot]
+set tie_library [get_name [get_property [lindex [get_lib_cells */sky130_fd_sc_hd__conb_1] 0] library]]
+foreach port {LO HI} {
+  repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/$port
+}
 global_route -start_incremental -allow_congestion
-detailed_placement -max_displacement {400 100}
+legalize_changed $snapshot
 global_route -end_incremental -allow_congestion
+
+repair_electrical
 
 # TIMING REPAIR ON THE ROUTE
 # Setup and hold are repaired on the route's own parasitics, with the margins from which
@@ -83,25 +133,33 @@ global_route -end_incremental -allow_congestion
 # The hold margin leaves room for the route of the repair's own buffers, which took
 # 0.03 ns of a 0.12 ns margin in the first run.
 estimate_parasitics -global_routing
+set snapshot [cell_snapshot]
 repair_timing -setup -setup_margin [expr {$route_gate_setup + 0.02}]
 repair_timing -hold -hold_margin [expr {$route_gate_hold + 0.05}]
 global_route -start_incremental -allow_congestion
-detailed_placement -max_displacement {400 100}
-tee -variable route_log [list global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $flow_dir/10_global_route.congestion.rpt]
+legalize_changed $snapshot
+global_route -end_incremental -allow_congestion
+
+# ANTENNAS AND ELECTRICAL REPAIR AGAIN
+# Antennas on the nets that the repairs added or lengthened. The incremental routes of
+# the repairs detour through crowded channels, and the diodes land on such wires: after
+# one round, 669 pins were over the slew limit at the gate (run at e29d36e), 68 of them
+# in u_parser on 250 um links that the route had stretched to 0.67 pF. The electrical
+# repair runs once more on the route after the antenna repair.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 global_connect
-
-set overflow [route_overflow $route_log]
+# OVERFLOW
+# This session holds the whole route since its complete route above, so the router's
+# figure after the last incremental route counts for the gate.
+repair_electrical $flow_dir/10_global_route.congestion.rpt
+check_placement -verbose
+global_connect
+set overflow [route_overflow $::route_log]
 set channel [open $flow_dir/10_global_route.overflow w]
 puts $channel $overflow
 close $channel
 puts "report: 10_global_route overflow $overflow"
-
-# Antennas on the nets that the repairs added or lengthened
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
-check_placement -verbose
-global_connect
 check_antennas -report_file $flow_dir/10_global_route.antenna.rpt
 
 set wide_rule [lindex $wide_nets 0 1]
