@@ -32,6 +32,48 @@ proc route_overflow {log} {
   return $overflow
 }
 
+# LEGALIZATION OF CHANGED CELLS
+# Cells that kept their master and place are locked while the new and resized ones are
+# legalized, so that registers and clock buffers stay where the balance timed them. With
+# every cell free to move, the clk_pix arrival spread rose from 0.379 to 0.508 ns at ss
+# between the balance and the end of the repairs (run at e29d36e), as moved clock pins
+# took their nets to the incremental route.
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+proc legalize_changed {snapshot} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $snapshot $name]} continue
+    if {[dict get $snapshot $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement -max_displacement {400 100}
+  foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
+# TIE CELLS
+# Synthesis leaves one tie cell for a constant that reaches many pins: in the run at
+# e29d36e one conb_1 in u_recon drove 320 adder inputs across the block, 1.85 pF at
+# 3.18 ns of slew at ss, which repair_design leaves alone. Each load gets a tie cell of
+# its own beside it. Tie nets carry no transitions, but the slew limit holds on every pin.
+# The split comes ahead of the complete route, which routes the new nets: with the
+# incremental route open, legalizing the new tie cells crashed the router
+# (GlobalRouter::addDirtyNet, run at d0af196).
+set snapshot [cell_snapshot]
+set tie_library [get_name [get_property [lindex [get_lib_cells */sky130_fd_sc_hd__conb_1] 0] library]]
+foreach port {LO HI} {
+  repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/$port
+}
+legalize_changed $snapshot
+
 # SECOND ROUTE
 # The incremental routes of the first session's clock changes leave overflow behind
 # (GRT-0115), and the resizer routes every later move again at once, through the
@@ -62,33 +104,6 @@ foreach clock {clk_core clk_pix} {
 }
 clock_report 10_global_route_tree
 
-# LEGALIZATION OF CHANGED CELLS
-# Cells that kept their master and place are locked while the new and resized ones are
-# legalized, so that registers and clock buffers stay where the balance timed them. With
-# every cell free to move, the clk_pix arrival spread rose from 0.379 to 0.508 ns at ss
-# between the balance and the end of the repairs (run at e29d36e), as moved clock pins
-# took their nets to the incremental route.
-proc cell_snapshot {} {
-  set cells [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
-proc legalize_changed {snapshot} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {![dict exists $snapshot $name]} continue
-    if {[dict get $snapshot $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-  detailed_placement -max_displacement {400 100}
-  foreach inst $held { $inst setPlacementStatus PLACED }
-}
-
 # ELECTRICAL REPAIR ON THE ROUTE
 # test_mode's case is lifted for the repair, as at placement. The repair keeps a margin
 # for the detailed route. Each repeater that it adds is routed again at once on the
@@ -110,20 +125,6 @@ proc repair_electrical {{report ""}} {
   }
   tee -variable ::route_log [list global_route -end_incremental -allow_congestion -verbose -congestion_report_file $report]
 }
-
-# TIE CELLS
-# Synthesis leaves one tie cell for a constant that reaches many pins: in the run at
-# e29d36e one conb_1 in u_recon drove 320 adder inputs across the block, 1.85 pF at
-# 3.18 ns of slew at ss, which repair_design leaves alone. Each load gets a tie cell of
-# its own beside it. Tie nets carry no transitions, but the slew limit holds on every pin.
-set snapshot [cell_snapshot]
-set tie_library [get_name [get_property [lindex [get_lib_cells */sky130_fd_sc_hd__conb_1] 0] library]]
-foreach port {LO HI} {
-  repair_tie_fanout -separation 5 $tie_library/sky130_fd_sc_hd__conb_1/$port
-}
-global_route -start_incremental -allow_congestion
-legalize_changed $snapshot
-global_route -end_incremental -allow_congestion
 
 repair_electrical
 
