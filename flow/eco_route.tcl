@@ -440,6 +440,60 @@ proc antenna_nets {nets report} {
   return $found
 }
 
+# CLOCK NETS AT THE ROUTER'S VIOLATIONS
+# Violations against the held clock wires, which the router sees as blockages and cannot
+# move, are read from its report: each held leaf net with a shape within a micron of
+# such a violation is returned, to be routed with the change set in another round. A
+# trunk net there is only reported, since a trunk stays as the tree stage made it. On
+# the first closure run's routed database the full ECO stage kept 5 violations through
+# 51 passes, each between a changed net and held clock shapes on met1 or met4.
+proc clock_nets_at_violations {report routed_names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  if {![file exists $report]} { error "eco_route: no router report $report" }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set boxes {}
+  set unparsed 0
+  foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    if {![regexp {srcs:([^\n]*)} $entry -> sources]} { incr unparsed; continue }
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $entry -> x1 y1 x2 y2]} {
+      incr unparsed
+      continue
+    }
+    if {[string first obstruction $sources] < 0} continue
+    set margin $dbu
+    lappend boxes [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+      [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+  }
+  if {$unparsed} { error "eco_route: $unparsed entries of $report not parsed" }
+  set leaves {}
+  set trunks {}
+  if {![llength $boxes]} { return [list $leaves $trunks] }
+  dict for {name kind} [clock_nets] {
+    if {$name in $routed_names} continue
+    set near 0
+    foreach record [wire_shape_records [$block findNet $name]] {
+      if {[lindex $record 0] eq "via"} {
+        lassign $record -> -> x y
+        set shape [list $x $y $x $y]
+      } else {
+        set shape [lrange $record 2 5]
+      }
+      lassign $shape sx1 sy1 sx2 sy2
+      foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$sx1 <= $bx2 && $sx2 >= $bx1 && $sy1 <= $by2 && $sy2 >= $by1} { set near 1; break }
+      }
+      if {$near} break
+    }
+    if {!$near} continue
+    if {$kind eq "leaf"} { lappend leaves $name } else { lappend trunks $name }
+  }
+  return [list $leaves $trunks]
+}
+
 # CHANGED NETS
 # Routes the given nets with every other clock net held, then repairs antennas on them.
 # Nets that take a diode are routed again. Returns the router's violation count.
@@ -447,6 +501,16 @@ proc route_changed_nets {stage nets} {
   global flow_dir
   set block [ord::get_db_block]
   set violations [route_round $stage $nets]
+  for {set round 1} {$round <= 2 && $violations} {incr round} {
+    set routed_names {}
+    foreach net $nets { lappend routed_names [$net getName] }
+    lassign [clock_nets_at_violations $flow_dir/$stage.drc.rpt $routed_names] leaves trunks
+    puts "report: $stage release_round $round clock_leaf_nets [llength $leaves] clock_trunk_nets [llength $trunks]"
+    foreach name [concat $leaves $trunks] { puts "clock net at a router violation: $name" }
+    if {![llength $leaves]} break
+    foreach name $leaves { lappend nets [$block findNet $name] }
+    set violations [route_round $stage $nets]
+  }
   for {set round 1} {$round <= 3 && !$violations} {incr round} {
     set violating [antenna_nets $nets $flow_dir/$stage.antenna.rpt]
     if {![llength $violating]} break
