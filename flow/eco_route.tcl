@@ -305,7 +305,10 @@ proc route_held_scratch {stage} {
   # Where the router finds no access point on a pin of a cell that the repair left
   # alone (DRT-1231), the nets on that cell lose their wires and the route starts
   # again, up to eight times.
-  set route_options [list -output_drc $flow_dir/$stage.drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
+  # The full ECO stage on the first run's routed database stood at 5 violations from the
+  # 7th pass to the 51st, all against held clock shapes, so a round ends after 20 passes
+  # and the clock nets at its violations are routed in the next (route_changed_nets).
+  set route_options [list -output_drc $flow_dir/$stage.drc.rpt -droute_end_iter 20 -or_seed 1 -verbose 1]
   set log $flow_dir/$stage.route.log
   for {set attempt 1} {1} {incr attempt} {
     flush stdout
