@@ -49,6 +49,7 @@ proc legalize_changed {snapshot} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[[$inst getMaster] getName] in $::padded_masters} continue
     set name [$inst getName]
     if {![dict exists $snapshot $name]} continue
     if {[dict get $snapshot $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
@@ -57,6 +58,26 @@ proc legalize_changed {snapshot} {
   }
   detailed_placement -max_displacement {400 100}
   foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
+# Antenna repair with every placed cell locked, so that only its diodes are placed. The
+# repair legalizes the whole design otherwise: in the run at acfbce9 it moved registers
+# and clock cells before the balance and after it, and the spread at ss went from 0.543
+# and 0.448 ns after the balance to 0.677 and 0.579 ns at the end of the stage. Tie cells
+# stay free here and in legalize_changed, since a diode placed beside a locked tie cell
+# failed its padding check (DPL-0033).
+proc repair_antennas_locked {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[[$inst getMaster] getName] in $::padded_masters} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  global_connect
 }
 
 # TIE CELLS
@@ -89,9 +110,7 @@ puts "report: 10_global_route second_overflow [route_overflow $route_log]"
 # Antenna repair comes ahead of the timing repair, so that it sees the jumpers and
 # diodes. After the repair in the chain's first run they took setup from +0.158 to
 # -0.030 ns and left hold at ff at +0.030 ns.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
-check_placement -verbose
-global_connect
+repair_antennas_locked
 
 # CLOCK BALANCE ON THE ROUTE
 # The clk_pix arrival spread reached 0.989 ns on the first run's route (0.495 ns at the
@@ -147,13 +166,24 @@ global_route -end_incremental -allow_congestion
 # one round, 669 pins were over the slew limit at the gate (run at e29d36e), 68 of them
 # in u_parser on 250 um links that the route had stretched to 0.67 pF. The electrical
 # repair runs once more on the route after the antenna repair.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
-check_placement -verbose
-global_connect
+repair_antennas_locked
+repair_electrical
+
+# TIMING REPAIR AGAIN
+# The second antenna and electrical repair took setup from +0.173 to +0.099 ns in the run
+# at acfbce9, so setup and hold are repaired once more.
+estimate_parasitics -global_routing
+set snapshot [cell_snapshot]
+repair_timing -setup -setup_margin [expr {$route_gate_setup + 0.02}]
+repair_timing -hold -hold_margin [expr {$route_gate_hold + 0.05}]
+global_route -start_incremental -allow_congestion
+legalize_changed $snapshot
+
 # OVERFLOW
 # This session holds the whole route since its complete route above, so the router's
 # figure after the last incremental route counts for the gate.
-repair_electrical $flow_dir/10_global_route.congestion.rpt
+tee -variable ::route_log [list global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $flow_dir/10_global_route.congestion.rpt]
 check_placement -verbose
 global_connect
 set overflow [route_overflow $::route_log]
