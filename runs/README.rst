@@ -257,6 +257,38 @@ SRAMs' typical Liberty view are estimates.
      - 0 in a router that held 2.57% of the usage, so not a figure of the whole route
      - not routed
      - 808,681 of cells, 48.67%
+   * - ``closure_chain_third.rst``, sixth run at e29d36e (second route and balance in the repair session), global route
+     - global route with repair in both modes; routing gate missed on 5 figures
+     - +0.102 (global route estimate)
+     - 0
+     - 0.134
+     - 99, counted by a router that holds the whole route
+     - not routed
+     - 812,014 of cells, 48.71%
+   * - ``closure_chain_third.rst``, seventh run at acfbce9 (tie cells, locked legalization), global route
+     - global route with repair in both modes; routing gate missed on 5 figures
+     - +0.099 (global route estimate)
+     - 0
+     - 0.134
+     - 29, whole route
+     - not routed
+     - 815,277 of cells, 48.75%
+   * - ``closure_chain_third.rst``, seventh run at acfbce9, routed under ``ROUTE_GATE=measure``
+     - detailed route, ECO stage (49abafb)
+     - +0.098 (extraction)
+     - 0
+     - 0.118 (extraction)
+     - 29 at the start
+     - 0 router violations, 2 antenna nets
+     - as above
+   * - ``closure_chain_third.rst``, trial of 49da588 (antenna repair with cells locked), global route
+     - global route, functional repair session only
+     - +0.172 (global route estimate)
+     - 0
+     - 0.129
+     - 0, whole route
+     - not routed
+     - 812,857 of cells, 48.72%
 
 The slacks at placement use parasitics estimated from the placement, and the
 SRAM paths rest on the typical view, so they are estimates. ``clk_pix`` had

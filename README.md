@@ -26,7 +26,7 @@ Sign-off figures are from `signoff run signoff/vdec.toml --record` on that final
 | scan | 8 chains within 10% in length | 8 chains of 1,083 and 1,084 flops | CI at b95bb1a (floorplan check) |
 | clock gate radius (own check) | every register within 150 um of its gate | 34 of 375 gates over, worst 180.2 um | `make check-gate-radius`, same database |
 | clock trunks | all trunk wire on met3 and met4 at double width and spacing | 73.70% with the check's corrected clock net search (it read 79.90% before, and 84.20% in the first pass) | `make check-trunks`, same database |
-| global route overflow | none | 0 (103 in the first pass) | closure chain at da9d119 |
+| global route overflow | none | 0 on the whole route in the trial of 49da588 (not routed); the first run's 0 came from a session whose router held only the nets that it routed again, so it was not a whole-route figure | runs/closure_chain_third.rst |
 | routing, DRC and LVS | no violation | sign-off routing, parasitics, LVS and DRC pass; 1 net over the antenna ratio (an SRAM data input on met4). The run's verdict is SIGNOFF FAIL only through the stale pending rows of those four groups, now removed; it would read OPEN | sign-off, same run |
 
 Figures that rest on the SRAMs are estimates, because the SRAMs have a typical Liberty view only.
@@ -39,14 +39,15 @@ Closed:
 - The reference model, its self-test and the test cases.
 - The bench: 12 runs pass on the RTL at four lanes, with the registered `in_ready` checked in every run. Coverage and mutants pass in CI (three survivors, each shown to change nothing at the ports).
 - RTL freeze at 84bbf85, with the outline computed from the measured cell area.
-- CI: 7 of 7 steps pass on a clean clone of 045f046 in 1,495 s on 8 cores.
+- CI: 7 of 7 steps pass on a clean clone of e29d36e, 1,538 s on 8 cores.
 - The flow is one chain: placement, clock tree with gate clones, global route with repair in both modes and a routing gate, one detailed route, one ECO stage and the final stage. Its first run reached 0 global route overflow, 0 router violations and an extraction within 0.03 ns of the global route's estimate (runs/closure_chain.rst).
 
 Open:
 
-- The routing gate. The first run of the chain missed it on five figures and was routed with `ROUTE_GATE=measure`, so a clean checkout's `make` stops at the gate there. The third run (045f046, runs/closure_chain_second.rst) balances the tree again on the global route's parasitics and reached setup +0.164 ns, register clock pins 0.189 ns, and an arrival spread of 0.459 and 0.507 ns at ss (0.661 and 0.989 ns before), but missed the gate on 94 overflows and hold at ff (+0.051 ns), and was not routed. A fourth run (2a89db6) repairs hold at the tree and routes the design again before the route's repairs, and a fifth (c4e47d9) runs those repairs in a session of their own: setup +0.185 ns, hold at ff +0.127 ns and clock pins 0.191 ns meet the gate, but the spread rose to 0.516 and 0.628 ns because the second route follows the balance, and the repair session's router held only 2.57% of the route, so its overflow figure does not count. Neither run was routed.
-- Repair on the global route is slow: every change that the resizer makes is routed again at once, through the router's passes against overflow once the route is congested, so the third run's hold repair took 55 minutes for 13 buffers. Two earlier attempts, at 11a7a00 and 33eced3, were stopped (runs/closure_chain_second.rst), the second on 601 scan enable pins that the flow's constraints timed as a core to pixel crossing; those paths now get the 40 ns shift period in the flow's mode.
-- The ECO stage: its route now holds every clock wire as a blockage in a scratch session and copies the changed wires back. A trial on the first run's routed database left 0 router violations, 0 changed clock shapes and 0 nets in pieces. The full stage on that database (1,550 changed nets) kept 5 or 6 router violations through 51 passes and was stopped.
+- The routing gate. The first run of the chain missed it and was routed with `ROUTE_GATE=measure`, so a clean checkout's `make` stops at the gate there. The global route stage now routes the whole design again in its repair session, splits the tie cells, balances the tree after that route, repairs with every unchanged cell locked (antenna repair too), and takes the overflow from that session, which holds the whole route (runs/closure_chain_third.rst). Its trial at 49da588 on the fourth run's tree met every figure of the gate but the arrival spread: 0 overflow, setup +0.172 ns, hold at ff +0.129 ns, clock pins 0.188 ns; the spread was 0.338 and 0.494 ns after the balance and 0.415 and 0.633 ns at the end of the stage, and where it rises is not yet read.
+- The seventh run (acfbce9), routed past the gate on overflow 29, 98 slew pins, setup +0.099 ns and spreads of 0.677 and 0.579 ns: 0 router violations and 2 antenna nets after 111 minutes of routing, 0 nets in pieces; setup +0.098 ns and hold at ff +0.118 ns on the kit's extraction, 119 slew pins.
+- Repair on the global route: each change is routed again at once, and through congestion that is slow (55 minutes for 13 hold buffers in the third run). With the antenna repairs holding the placed cells, no incremental route of the trial at 49da588 met congestion, and its repair session took about 30 minutes.
+- The ECO stage: its route holds every clock wire as a blockage in a scratch session. On the first run's routed database it kept 5 router violations, each against held clock shapes; the stage now routes the leaf clock nets beside such violations with the change set (up to two more rounds) and reports the trunks.
 - Slew: 2,391 pins over at ss in sign-off on the first run's database, the worst on the `test_mode` net. The third run repairs that net at placement and splits wires at 500 um there.
 - Clock trunks: with the own checks' clock net search corrected (it had stopped at the balance delay cells), 73.70% of the trunk wire is at the rule on the first run's database. The third run gives every trunk net the rule and buffers the `clk_pix` pin.
 - Clock gate radius: 34 gates have registers beyond 150 um after the tree's legalization and repairs.
@@ -79,7 +80,7 @@ make signoff         # the full sign-off run and the project's own checks
 
 `make ci` runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage`, the flow through global placement (where the scan chains are stitched), the floorplan check and `signoff run --early` on the globally placed database, the four-state simulation with its self-test, and the model self-test. The flow runs on one half of the cores and the simulations on the other half. When both have ended, the two checks of the placed database get every core. Every step runs even when another fails. The log gives each step's output and time, and closes with the count of steps passed and failed.
 
-A CI run on 8 cores (4 for the flow, 4 for the simulations) from a clean checkout of 045f046 passed all 7 steps in 1,495 s: `ci-place` 1,367 s, then `check-floorplan` 9 s and `early` 119 s; `signoff-ci` 335 s and the simulations 64 s beside the flow. The 20-minute aim is missed by global placement. The times of an earlier run on 4 cores, at ef83719:
+A CI run on 8 cores (4 for the flow, 4 for the simulations) from a clean checkout of e29d36e passed all 7 steps, 1,538 s on the critical path: `ci-place` 1,381 s, then `check-floorplan` 13 s and `early` 144 s; `signoff-ci` 315 s and the simulations 44 s beside the flow. The 20-minute aim is missed by global placement. The times of an earlier run on 4 cores, at ef83719:
 
 | Step | Cores | Time (s) |
 |---|---|---|
