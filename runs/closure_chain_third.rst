@@ -254,3 +254,64 @@ cores: 7 passed, 0 failed. ``ci-place`` 1,381 s, then ``check-floorplan``
 13 s and ``early`` 144 s (1,538 s on the critical path); ``signoff-ci`` 315 s
 and the simulations 44 s beside the flow. The 20-minute aim is still missed
 by global placement.
+
+Seventh run: ECO stage (49abafb)
+--------------------------------
+
+::
+
+  report: 12_eco cells_added 3 cells_resized 2 cells_moved 0 cells_removed 0 changed_nets 134
+  report: 12_eco leaf_nets_rerouted 0
+  [ERROR DRT-1231] Pin u_rx/head_data\[1\]$_DFF_PN0_/RESET_B does not have access point
+  report: 12_eco attempt 1 stopped on DRT-1231, wires cleared on 10 nets
+  [ERROR DRT-1231] Pin u_rx/remaining\[15\]$_DFFE_PN0P_/RESET_B does not have access point
+  report: 12_eco attempt 2 stopped on DRT-1231, wires cleared on 5 nets
+  [INFO DRT-0199]   Number of violations = 975.
+  [INFO DRT-0199]   Number of violations = 518.
+  [INFO DRT-0199]   Number of violations = 478.
+  [INFO DRT-0199]   Number of violations = 460.   (unchanged to the 20th pass)
+  report: 12_eco route_round nets 134 held 3402 wires_copied 126 router_violations 460 seconds 1350
+  report: 12_eco release_round 1 clock_leaf_nets 0 clock_trunk_nets 5
+  Error: eco.tcl, 180 eco: the route left 460 router violations
+
+The change set was small (5 cells, 134 nets), but the scratch route found no
+access point on the reset pins of two registers that the repair left alone,
+and its retry cleared the wires of every net on those registers, the reset
+nets among them. Of the 460 violations that stayed from the 4th pass to the
+20th, 321 are shorts and 105 spacing violations, 338 between two nets, spread
+over met1 to met4 along a few long nets (``detour_place_74_net`` in 41,
+``u_transform/net15522`` in 36). Only 12 involve a held clock shape, beside 5
+trunk nets, so no leaf net was released. Not yet read: whether the long nets
+are the ones whose wires the retry cleared, and why the reset pins lose their
+access points in the scratch session (held clock shapes over them are the
+likely cause). The stage stopped, so the run has no final database.
+
+Own checks on the seventh run's routed database
+-----------------------------------------------
+
+The project's clock checks, run on ``11_detail_route.odb`` with its own
+extraction (``make check-skew check-clock-slew check-trunks
+check-gate-radius`` with ``CHECK_FINAL`` and the SPEF files set to it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - first run's final database
+   * - arrival spread at ss, ``clk_core`` / ``clk_pix``
+     - 0.746 / 0.575 ns (latest ``clk_core`` sink an SRAM clock pin); 0.312 / 0.210 ns at ff
+     - 0.744 / 0.936 ns
+   * - clock pins over 0.40 ns
+     - 309 at ss (worst 1.580 ns at ``clkbuf_leaf_7_pixel_clock/A``), 37 at ff
+     - 367 at ss, 51 at ff
+   * - trunk wire at the rule on met3 and met4
+     - 72.22% (13,009.5 um on 350 nets off it)
+     - 73.70%
+   * - gates with registers beyond 150 um
+     - 33 of 376, worst 188.6 um
+     - 34 of 375
+
+The worst clock pins sit on ``clknet_2_0_0_pixel_clock``, a ``clk_pix``
+trunk net of 3,997 um of which 1,124 um is off the rule; the tree's
+``clk_pix`` branches from the test clock mux cross the block on it.

@@ -47,6 +47,7 @@ Open:
 - The routing gate. The first run of the chain missed it and was routed with `ROUTE_GATE=measure`, so a clean checkout's `make` stops at the gate there. The global route stage now routes the whole design again in its repair session, splits the tie cells, balances the tree after that route, repairs with every unchanged cell locked (antenna repair too), and takes the overflow from that session, which holds the whole route (runs/closure_chain_third.rst). Its trial at 49da588 on the fourth run's tree met every figure of the gate but the arrival spread: 0 overflow, setup +0.172 ns, hold at ff +0.129 ns, clock pins 0.188 ns; the spread was 0.338 and 0.494 ns after the balance and 0.415 and 0.633 ns at the end of the stage, and where it rises is not yet read.
 - The seventh run (acfbce9), routed past the gate on overflow 29, 98 slew pins, setup +0.099 ns and spreads of 0.677 and 0.579 ns: 0 router violations and 2 antenna nets after 111 minutes of routing, 0 nets in pieces; setup +0.098 ns and hold at ff +0.118 ns on the kit's extraction, 119 slew pins.
 - Repair on the global route: each change is routed again at once, and through congestion that is slow (55 minutes for 13 hold buffers in the third run). With the antenna repairs holding the placed cells, no incremental route of the trial at 49da588 met congestion, and its repair session took about 30 minutes.
+- On the seventh run's routed database the ECO stage changed 5 cells and 134 nets, but its scratch route found no access point on two untouched registers' reset pins, its retry cleared their nets' wires, and 460 router violations stayed (runs/closure_chain_third.rst); there is no final database of the new chain. Own checks on that routed database: arrival spread 0.746 and 0.575 ns at ss, 309 clock pins over 0.40 ns, trunks 72.22%, 33 gates over 150 um.
 - The ECO stage: its route holds every clock wire as a blockage in a scratch session. On the first run's routed database it kept 5 router violations, each against held clock shapes; the stage now routes the leaf clock nets beside such violations with the change set (up to two more rounds) and reports the trunks.
 - Slew: 2,391 pins over at ss in sign-off on the first run's database, the worst on the `test_mode` net. The third run repairs that net at placement and splits wires at 500 um there.
 - Clock trunks: with the own checks' clock net search corrected (it had stopped at the balance delay cells), 73.70% of the trunk wire is at the rule on the first run's database. The third run gives every trunk net the rule and buffers the `clk_pix` pin.
