@@ -315,3 +315,14 @@ check-gate-radius`` with ``CHECK_FINAL`` and the SPEF files set to it):
 The worst clock pins sit on ``clknet_2_0_0_pixel_clock``, a ``clk_pix``
 trunk net of 3,997 um of which 1,124 um is off the rule; the tree's
 ``clk_pix`` branches from the test clock mux cross the block on it.
+
+Pictures
+--------
+
+``routed_acfbce9.png`` is the seventh run's routed database, drawn by
+``flow/picture.py`` from the DEF that ``flow/write_def.tcl`` wrote of
+``11_detail_route.odb``. The congestion picture of its global route could not
+be drawn: ``flow/congestion_picture.py`` stopped because the stage left no
+``10_global_route.congestion.rpt``. Since the stage was split (c4e47d9) its
+last route is incremental, and that route wrote no report file with the
+option given, so ``make groute`` stops at the picture too. Open.
