@@ -324,5 +324,7 @@ Pictures
 ``11_detail_route.odb``. The congestion picture of its global route could not
 be drawn: ``flow/congestion_picture.py`` stopped because the stage left no
 ``10_global_route.congestion.rpt``. Since the stage was split (c4e47d9) its
-last route is incremental, and that route wrote no report file with the
-option given, so ``make groute`` stops at the picture too. Open.
+last route is incremental, and the router writes no congestion report in an
+incremental route (OpenROAD pull request 4641, "avoiding generating congestion
+reports in the incremental GRT stage"); a complete route writes one only when
+it ends with overflow. So ``make groute`` stops at the picture too. Open.
