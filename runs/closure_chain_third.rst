@@ -214,8 +214,30 @@ antenna repair (the earlier trial's unrefreshed reports had read 1.383 and
 1.027 ns there). The trial's balance, with these extra estimates, had not
 finished its first ``clk_core`` round after 30 minutes (the earlier trial's
 whole balance took a few minutes), and the trial was stopped. So the rule
-moves the ``clk_pix`` spread by about 0.06 ns, and where the remaining rise
-to 0.415 and 0.633 ns comes from is not yet read.
+moves the ``clk_pix`` spread by about 0.06 ns.
+
+A fourth trial repeated the trial of 49da588 with the parasitics estimated
+again before each clock report after the balance (no rule changes):
+
+::
+
+  report: 10_global_route_tree arrival_spread_clk_core_slow 0.338
+  report: 10_global_route_tree arrival_spread_clk_pix_slow 0.494
+  report: 10_diag_electrical arrival_spread_clk_core_slow 0.338
+  report: 10_diag_timing arrival_spread_clk_core_slow 0.338
+  report: 10_diag_antenna2 arrival_spread_clk_core_slow 0.340
+  report: 10_diag_antenna2 arrival_spread_clk_pix_slow 0.494
+  [ERROR EST-0104] inconsistent parasitics state
+  Error: route_repair.tcl, 178 EST-0104
+
+With the cells locked, the first electrical repair, the timing repair and the
+second antenna repair leave the spread where the balance put it. The trial
+then stopped with EST-0104 in the second electrical repair's estimate, after
+the extra estimate that followed the antenna repair, so the steps after it
+(second electrical repair, last timing repair, the trunks' rule put back for
+the stage's own report) hold the rise to 0.415 and 0.633 ns, not yet told
+apart. The ``clk_pix`` spread of 0.494 ns after the balance misses the gate's
+0.45 ns by itself.
 
 ECO stage route: violations against held clock wires
 ----------------------------------------------------

@@ -44,7 +44,7 @@ Closed:
 
 Open:
 
-- The routing gate. The first run of the chain missed it and was routed with `ROUTE_GATE=measure`, so a clean checkout's `make` stops at the gate there. The global route stage now routes the whole design again in its repair session, splits the tie cells, balances the tree after that route, repairs with every unchanged cell locked (antenna repair too), and takes the overflow from that session, which holds the whole route (runs/closure_chain_third.rst). Its trial at 49da588 on the fourth run's tree met every figure of the gate but the arrival spread: 0 overflow, setup +0.172 ns, hold at ff +0.129 ns, clock pins 0.188 ns; the spread was 0.338 and 0.494 ns after the balance and 0.415 and 0.633 ns at the end of the stage, and where it rises is not yet read.
+- The routing gate. The first run of the chain missed it and was routed with `ROUTE_GATE=measure`, so a clean checkout's `make` stops at the gate there. The global route stage now routes the whole design again in its repair session, splits the tie cells, balances the tree after that route, repairs with every unchanged cell locked (antenna repair too), and takes the overflow from that session, which holds the whole route (runs/closure_chain_third.rst). Its trial at 49da588 on the fourth run's tree met every figure of the gate but the arrival spread: 0 overflow, setup +0.172 ns, hold at ff +0.129 ns, clock pins 0.188 ns; the spread was 0.338 and 0.494 ns after the balance, unchanged through the repairs up to the second antenna repair in a later trial, and 0.415 and 0.633 ns at the end of the stage; the last steps that raise it are not yet told apart, and the `clk_pix` balance itself misses 0.45 ns.
 - The seventh run (acfbce9), routed past the gate on overflow 29, 98 slew pins, setup +0.099 ns and spreads of 0.677 and 0.579 ns: 0 router violations and 2 antenna nets after 111 minutes of routing, 0 nets in pieces; setup +0.098 ns and hold at ff +0.118 ns on the kit's extraction, 119 slew pins.
 - Repair on the global route: each change is routed again at once, and through congestion that is slow (55 minutes for 13 hold buffers in the third run). With the antenna repairs holding the placed cells, no incremental route of the trial at 49da588 met congestion, and its repair session took about 30 minutes.
 - On the seventh run's routed database the ECO stage changed 5 cells and 134 nets, but its scratch route found no access point on two untouched registers' reset pins, its retry cleared their nets' wires, and 460 router violations stayed (runs/closure_chain_third.rst); there is no final database of the new chain. Own checks on that routed database: arrival spread 0.746 and 0.575 ns at ss, 309 clock pins over 0.40 ns, trunks 72.22%, 33 gates over 150 um.
