@@ -255,6 +255,16 @@ if {$overflow > 0} {
   # In the eleventh run (a7cf35c) the stage ended with 541 antenna nets, 82 slew and 4
   # capacitance misses and setup at +0.047 ns after a hold repair alone here, and the
   # detailed route's antenna repair then put in 2,132 diodes and routed again.
+  # Hold is repaired for the balance's delay cells ahead of the antenna repair. The
+  # estimator follows database edits from an estimate up to the end of the next resizer
+  # command, and diodes put in right after the spread estimate stopped repair_design
+  # with EST-0104 (trial of ea84d5d).
+  estimate_parasitics -global_routing
+  set snapshot [cell_snapshot]
+  repair_timing -hold -hold_margin [expr {$route_gate_hold + 0.05}]
+  global_route -start_incremental -allow_congestion
+  legalize_changed $snapshot
+  global_route -end_incremental -allow_congestion
   repair_antennas_locked
   estimate_parasitics -global_routing
   set snapshot [cell_snapshot]
