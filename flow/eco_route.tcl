@@ -497,18 +497,12 @@ proc clock_nets_at_violations {report routed_names} {
   return [list $leaves $trunks]
 }
 
-# CHANGED NETS
-# Routes the given nets with every other clock net held, then repairs antennas on them.
-# Nets that take a diode are routed again. Returns the router's violation count.
-proc route_changed_nets {stage nets} {
+# ROUTE WITH RELEASE
+# Routes the nets, and routes them again with the held leaf nets at any violation, up to
+# twice. Returns the violation count and the nets routed.
+proc route_releasing {stage nets} {
   global flow_dir
   set block [ord::get_db_block]
-
-  # Without changed nets the routed wires stand as the detailed route left them
-  if {![llength $nets]} {
-    puts "report: $stage route_round not run, no changed nets"
-    return 0
-  }
   set violations [route_round $stage $nets]
   for {set round 1} {$round <= 2 && $violations} {incr round} {
     set routed_names {}
@@ -520,6 +514,24 @@ proc route_changed_nets {stage nets} {
     foreach name $leaves { lappend nets [$block findNet $name] }
     set violations [route_round $stage $nets]
   }
+  return [list $violations $nets]
+}
+
+# CHANGED NETS
+# Routes the given nets with every other clock net held, then repairs antennas on them.
+# Nets that take a diode are routed again, with the same release of leaf nets: in the
+# eleventh run (82da806) a diode net's wire at a register's D pin stood too close to the
+# held leaf wire at its CLK pin, and the stage stopped on that one violation.
+proc route_changed_nets {stage nets} {
+  global flow_dir
+  set block [ord::get_db_block]
+
+  # Without changed nets the routed wires stand as the detailed route left them
+  if {![llength $nets]} {
+    puts "report: $stage route_round not run, no changed nets"
+    return 0
+  }
+  lassign [route_releasing $stage $nets] violations nets
   for {set round 1} {$round <= 3 && !$violations} {incr round} {
     set violating [antenna_nets $nets $flow_dir/$stage.antenna.rpt]
     if {![llength $violating]} break
@@ -538,7 +550,7 @@ proc route_changed_nets {stage nets} {
     }
     puts "report: $stage antenna_round $round nets [llength $violating] diode_nets [llength $diode_nets]"
     if {![llength $diode_nets]} break
-    set violations [route_round $stage $diode_nets]
+    lassign [route_releasing $stage $diode_nets] violations
   }
   puts "report: $stage antenna_nets [llength [antenna_nets $nets $flow_dir/$stage.antenna.rpt]]"
   puts "report: $stage router_violations $violations"
