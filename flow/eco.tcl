@@ -164,7 +164,31 @@ foreach net $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+
+# WIRES KEPT AT CHANGED CELLS
+# The incremental route writes its own global wire over every net at a changed cell,
+# detailed wires too. In the eleventh run a leaf net at a register resized in place came
+# out with met1 on a supply rail, a short at sign-off. Nets outside the change set get
+# their detailed wires back.
+set kept_wires [dict create]
+foreach name [concat $added $resized $moved] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || $net in $changed_nets || [$net getWire] eq "NULL"} continue
+    dict set kept_wires [$net getName] [list [wire_shapes $net] [wire_ops [$net getWire]]]
+  }
+}
 global_route -end_incremental -allow_congestion
+set restored 0
+dict for {name saved} $kept_wires {
+  lassign $saved shapes ops
+  set net [$block findNet $name]
+  if {[wire_shapes $net] eq $shapes} continue
+  build_wire $net $ops
+  if {[wire_shapes $net] ne $shapes} { error "eco: the wire of $name differs after its restore" }
+  incr restored
+}
+puts "report: 12_eco wires_kept [dict size $kept_wires] wires_restored $restored"
 
 # The hold on the clock ends with the repair, so that antenna repair may still put a
 # diode on a rerouted leaf net (ODB-0373 otherwise).
