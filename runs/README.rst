@@ -361,6 +361,22 @@ SRAMs' typical Liberty view are estimates.
      - 2 at the start
      - 0 router violations and 5 antenna nets routed; 1 router violation in the ECO route
      - not measured
+   * - ``closure_chain_seventh.rst``, eleventh run, ECO stage at 3fb3856, final and sign-off
+     - sign-off (SIGNOFF FAIL: routing, antenna, DRC, LVS on one leaf net; electrical open)
+     - +0.072 (``clk_core``, sign-off)
+     - 0
+     - 0.233 (func), 0.182 (shift)
+     - 2 at the start of the detailed route
+     - one net shorted to VDD by the ECO's incremental route; 5 antenna nets
+     - 842,632 of cells, 49.11%
+   * - ``closure_chain_seventh.rst``, twelfth run at 4abbf0a, global route
+     - global route, both modes; gate missed on overflow, setup and slew
+     - +0.116 (global route estimate)
+     - 0
+     - 0.142
+     - 35 (0 after the last complete route)
+     - not routed
+     - 842,818 of cells, 49.11%
 
 The slacks at placement use parasitics estimated from the placement, and the
 SRAM paths rest on the typical view, so they are estimates. ``clk_pix`` had

@@ -4,30 +4,30 @@ Kamakura-VDEC (`vdec`) is the compressed-video decoder of an automotive display 
 
 ![Routed layout of vdec](runs/routed_7ebc294.png)
 
-The block is not signed off. The RTL is frozen at 84bbf85 (registered `in_ready`, predictor selects decoded in the transform), and the outline of 3,417 x 2,278 um is fixed for it. The flow is one chain: placement, clock tree, global route with repair and a routing gate, one detailed route, one ECO stage and the final stage. Its eighth run (runs/closure_chain_fourth.rst; stage scripts of 7ebc294, ECO route of fe9c14e) is the last to pass through every stage and sign-off, and the layout picture above and the table below are from it. Since then the reset ports' input delay has changed (230dca5), which passes every slack item of sign-off on that run's final database, and the clock tree stage splits the tree builder's long level nets (f086f34). The tenth run of the chain, with those changes, ended its global route with 129 overflows and a `clk_core` spread of 0.910 ns at ss (runs/closure_chain_fifth.rst). The clock balance now picks its delay cells from delays read in the library (a7cf35c), and the eleventh run ended the global route with the clocks inside the routing gate (spread 0.306 and 0.219 ns at ss, register clock pins 0.187 ns, no clock-net pin over 0.36 ns) but missed it on overflow (2), setup (+0.047 ns) and 82 slew pins. It was routed in detail under `ROUTE_GATE=measure` with 0 router violations and 5 antenna nets; on extraction setup is -0.241 ns at ss and 194 pins are over the slew limit, and the ECO stage stopped on one router violation after its antenna round (runs/closure_chain_sixth.rst). It has no final database and has not been through sign-off.
+The block is not signed off. The RTL is frozen at 84bbf85 (registered `in_ready`, predictor selects decoded in the transform), and the outline of 3,417 x 2,278 um is fixed for it. The flow is one chain: placement, clock tree, global route with repair and a routing gate, one detailed route, one ECO stage and the final stage. The last run through sign-off is the eleventh run of the chain (stage scripts of a7cf35c through the detailed route, ECO stage of 3fb3856; runs/closure_chain_seventh.rst), and the table below is from it. Every slack item and the clocks group pass there. It fails on one leaf net that the ECO stage's incremental route overwrote with a global wire (routing, DRC and LVS), fixed in 49c9f73, on 5 antenna nets and on 116 slew pins. The layout picture is from the eighth run.
 
 ## Targets and results
 
-Sign-off figures are from `signoff run signoff/vdec.toml` (through `make signoff` in the run's checkout) on the final database of the eighth run of the chain, stage scripts of 7ebc294 with the ECO route of fe9c14e (runs/closure_chain_fourth.rst, section on sign-off); own-check figures from the project's scripts in the same `make signoff`. The verdict was SIGNOFF FAIL with 24 groups passed, open on slack, clocks and electrical, and failed on antenna (a stale pending row of that checkout, removed since) and record (figures of an earlier run, renewed since).
+Sign-off figures are from `signoff run signoff/vdec.toml` on the final database of the eleventh run of the chain, made by the final stage of 3fb3856 from that run's ECO database in a second checkout, where the lock was not compared (runs/closure_chain_seventh.rst). Own-check figures are from the project's scripts on the same database. The verdict was SIGNOFF FAIL with 22 groups passed, failed on routing, DRC, LVS (the one leaf net), antenna, clocks (a pending row with no miss left under it, removed since) and record (not the recorded run), and open on electrical.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, func | 13.333 ns (75 MHz) at ss with aging | setup +0.167 ns at ss (u_ssd_2 to u_parser), passes at every corner | sign-off, eighth run |
-| pixel clock, func | 22.676 ns (44.1 MHz) | +3.874 ns at ss | sign-off, eighth run |
-| core clock, shift | 40 ns (25 MHz) | setup and hold pass at every corner; recovery at ss -0.178 ns on 102 endpoints (`rst_core_n` through the reset bypass), which passes with the constraints of 230dca5 (every slack item of `signoff run --only timing` on the same database) | sign-off, eighth run |
-| hold at ss and ff | no negative slack | passes in func and shift at every corner, worst +0.126 ns | sign-off, eighth run |
-| cycles per block x lanes | at most 48 | 48 (12 cycles at 4 lanes) | sign-off bench, eighth run |
+| core clock, func | 13.333 ns (75 MHz) at ss with aging | setup +0.072 ns at ss (u_ssd_2 to u_parser), passes at every corner | sign-off, eleventh run |
+| pixel clock, func | 22.676 ns (44.1 MHz) | +3.882 ns at ss | flow extraction after the ECO stage, eleventh run |
+| core clock, shift | 40 ns (25 MHz) | setup, hold, recovery and removal pass at every corner | sign-off, eleventh run |
+| hold at ss and ff | no negative slack | passes in func and shift at every corner, worst +0.182 ns (shift, ff) | sign-off, eleventh run |
+| cycles per block x lanes | at most 48 | 48 (12 cycles at 4 lanes) | sign-off bench, eleventh run |
 | synthesized cells | about 37,000 instances in the requirements; the specification's 74,000 is a ceiling | 70,075 | synthesis at 84bbf85; sign-off `size` passes |
 | utilization at RTL freeze | 46% of the core less the keep-out, every placed instance | 45.94% at global placement in CI, 47.12% at detailed placement | CI at b288e4f; `make check-utilization`, eighth run |
-| maximum transition and capacitance | 0.75 ns data; sign-off 150 ps at register clock pins at typical | 115 pins over at ss and 10 at typical, all on clock nets (worst 1.25 ns); capacitance and register clock pins at typical pass; SRAM read data pins pass | sign-off, eighth run |
-| clock pin slew at ss (own check) | 0.40 ns | 331 pins over, worst 1.242 ns, on the tree's last H-tree level; register clock pins 0.208 ns | `make check-clock-slew`, eighth run |
-| skew in each domain | 0.6 ns | 0.594 ns (`clk_core`) and 0.590 ns (`clk_pix`) at ss, 0.215 and 0.235 ns at ff; sign-off port skew in func passes, in shift 2.134 ns against 1.2 ns | `make check-skew` and sign-off, eighth run |
-| static IR drop per rail | 3% (54 mV) with 6 mW a SRAM | sign-off `ir` passes | sign-off, eighth run |
+| maximum transition and capacitance | 0.75 ns data; sign-off 150 ps at register clock pins at typical | 116 pins over at ss, 22 at typical, 17 at ff, all on data nets (worst 3.59 ns, scan enable of u_ssd_3 routed around an SRAM corner); capacitance and register clock pins pass | sign-off, eleventh run |
+| clock pin slew at ss (own check) | 0.40 ns | worst 0.317 ns, passes | `make check-clock-slew`, eleventh run |
+| skew in each domain | 0.6 ns | 0.519 ns (`clk_core`) and 0.278 ns (`clk_pix`) at ss, 0.248 and 0.135 ns at ff; sign-off port skew passes in both modes | `make check-skew` and sign-off, eleventh run |
+| static IR drop per rail | 3% (54 mV) with 6 mW a SRAM | sign-off `ir` passes | sign-off, eleventh run |
 | scan | 8 chains within 10% in length | 8 chains of 1,083 and 1,084 flops; shift simulation through every chain of the final netlist passes | CI at b288e4f; `make scan-shift`, eighth run |
-| clock gate radius (own check) | every register within 150 um of its gate | 33 of 376 gates over, worst 188.6 um | `make check-gate-radius`, eighth run |
-| clock trunks | all trunk wire on met3 and met4 at double width and spacing | 70.07% (84.73% away from pins) | `make check-trunks`, eighth run |
-| global route overflow | none | 9 at the end of the eighth run's global route stage | runs/closure_chain_fourth.rst |
-| routing, DRC and LVS | no violation | sign-off routing, parasitics, antenna, LVS and DRC pass | sign-off, eighth run |
+| clock gate radius (own check) | every register within 150 um of its gate | worst 129.7 um over 490 gates, passes | `make check-gate-radius`, eleventh run |
+| clock trunks | all trunk wire on met3 and met4 at double width and spacing | 67.33% (85.00% away from pins) | `make check-trunks`, eleventh run |
+| global route overflow | none | 2 at the end of the eleventh run's global route stage | runs/closure_chain_sixth.rst |
+| routing, DRC and LVS | no violation | one leaf net shorted to VDD by the ECO stage's incremental route (21 shorts, 16 DRC shapes, 1 LVS short); 5 antenna nets | sign-off, eleventh run |
 
 Figures that rest on the SRAMs are estimates, because the SRAMs have a typical Liberty view only.
 
@@ -40,16 +40,19 @@ Closed:
 - The bench: 12 runs pass on the RTL at four lanes, with the registered `in_ready` checked in every run. Coverage and mutants pass in CI (three survivors, each shown to change nothing at the ports).
 - RTL freeze at 84bbf85, with the outline computed from the measured cell area.
 - CI: 7 of 7 steps pass on a clean clone of b288e4f, 472 s on 8 cores.
-- The flow is one chain: placement, clock tree with gate clones, global route with repair in both modes and a routing gate, one detailed route, one ECO stage and the final stage. Its eighth run passed through every stage, the ECO stage included (runs/closure_chain_fourth.rst).
+- The flow is one chain: placement, clock tree with gate clones, global route with repair in both modes and a routing gate, one detailed route, one ECO stage and the final stage. Its eighth and eleventh runs passed through every stage and sign-off (runs/closure_chain_fourth.rst, runs/closure_chain_seventh.rst).
+- Clock tree on the eleventh run's final database: arrival spread 0.519 and 0.278 ns at ss, every clock pin within 0.317 ns at ss, every register within 129.7 um of its gate, sign-off's clocks group and port register skew in both modes passing. The tree stage splits the tree builder's long level nets (f086f34) and the balance takes its delay cells from delays read in the library (a7cf35c).
+- Timing on the eleventh run's final database: every slack item of sign-off passes, in func and shift, at ss, tt and ff.
 
 Open:
 
-- The clock tree's level nets. The tree builder stops its H-tree at the fourth level, so one `clkbuf_16` drove up to 15 cluster buffers over about 810 x 420 um, up to 1.39 ns of slew at ss on the eighth run's route against 0.40 ns. The tree stage now splits such trunk nets in rounds, with each new buffer at the middle of its path off the SRAMs, and the global route stage splits them again on the route's parasitics (f086f34). The tenth run's tree has no clock-net pin over 0.40 ns (worst 0.305 ns at ss on the placement estimate, 204 pins over in the eighth run), nor has the eleventh run's global route (worst 0.340 ns); the eleventh run's routed database has not been read by the clock slew check (runs/closure_chain_sixth.rst).
-- The routing gate. The eleventh run (a7cf35c) met it on every clock figure and missed it on overflow 2, setup +0.047 ns and 82 slew and 4 capacitance pins, all left by the end of the repair session, where only hold was repaired after the last complete route; that route also left 541 antenna nets and 166 trunk nets partly off met3 and met4. The repair session now repairs antennas, slew, capacitance, setup and hold after that route, and the balance marks its new nets as clocks for the router (ea84d5d, not yet run through the stage with the antenna step). So a clean checkout's `make` still stops at the gate.
-- The eighth run routed: 0 router violations, 0 antenna nets, 0 open nets in 115 minutes on 14 threads; on extraction setup -0.117 ns at ss, 0.19 ns below the gate's estimate. The ECO stage took it to +0.106 ns with 9 cells and 24 nets, hold at ff +0.056 ns, 115 slew pins (clock nets), arrival spread 0.594 and 0.590 ns at ss.
-- The ECO route still meets DRT-1231 on untouched registers' reset pins, with no net held too; the retry that clears the cell's nets served in the eighth run (5 nets, then 0 violations), and left 460 violations in the seventh.
-- Clock trunks and gate radius on the eighth run: 70.07% of the trunk wire at the rule (the global route routes trunks at the default width), 33 of 376 gates with registers beyond 150 um. The integration trial on the eighth run's views passes 18 of 19 checks, with the same 64 `clk_pix` clock-to-output arcs 0.052 ns late as before, since that run has no `clk_pix` port buffer.
-- Port register skew in shift (2.134 ns on the eighth run, the pixel port registers on clk_core through the test clock mux, whose input the tree builder had hung on a leaf). The mux input now comes from the clk_core root net (6999241); our own session on the ninth run's first global route puts the port registers within 0.54 ns above and 0.91 ns below their mean at ss, not yet signed off. Recovery in shift (-0.178 ns on the eighth run) came from the reset port's reference pin and passes with the constraints of 230dca5.
+- The routing gate. The twelfth run (4abbf0a), with the repairs after the last complete route, met it on every clock and hold figure and on capacitance, and missed it on overflow (35 in 7 gcells at the north-west corner of `u_bitbuf/u_ram_0` and above its read data pins), setup (+0.116 ns against +0.15 ns) and 22 slew pins; it left 17 antenna nets, against 541 in the eleventh run. So a clean checkout's `make` still stops at the gate. The crowding at that corner also detours the scan enable net of `u_ssd_3`, whose 17 pins are the worst slew misses (3.59 ns at ss) in the eleventh run.
+- Slew on data nets: 116 pins over at ss on the eleventh run, on nets routed around that corner and on diode-loaded long nets; the repairs buffer by the Steiner tree and do not see a detour.
+- Antennas: 5 nets left by the detailed route (ratios up to 1,987 against 400), which the ECO stage's antenna round does not reach.
+- The ECO stage's incremental route wrote a global wire over a leaf net at a resized register (shorted to VDD in the eleventh run); the stage puts such wires back since 49c9f73, not yet through sign-off.
+- The ECO route can stop on DRT-1231 at pins of registers that it did not change. Its retry, which clears the wires of that cell's nets, served in the eighth run and left 460 violations in the seventh; the eleventh run did not meet it.
+- Clock trunks: 67.33% of the trunk wire at the rule on the eleventh run. The global route routes trunks at the default width, and the router keeps on met3 and met4 only the nets that it takes as clock trunks (163 trunk nets with guides off them in the twelfth run).
+- The integration trial on the eighth run's views passes 18 of 19 checks, with 64 `clk_pix` clock-to-output arcs 0.052 ns late, since that run has no `clk_pix` port buffer; no views have been made from a later run.
 - `make signoff` has not run from a clean checkout on a closed chain, and release 1.0 has not been made.
 
 ## Documents
