@@ -377,6 +377,14 @@ SRAMs' typical Liberty view are estimates.
      - 35 (0 after the last complete route)
      - not routed
      - 842,818 of cells, 49.11%
+   * - ``closure_chain_seventh.rst``, twelfth run routed under ``ROUTE_GATE=measure``, ECO stage at 49c9f73
+     - ECO stage, final
+     - +0.071 after the ECO stage (-0.141 before it), flow extraction
+     - 0
+     - 0.121 (flow extraction)
+     - 35 at the start
+     - 0 router violations, 2 antenna nets routed; 0 in the ECO route
+     - 845,730 of cells, 49.15%
 
 The slacks at placement use parasitics estimated from the placement, and the
 SRAM paths rest on the typical view, so they are estimates. ``clk_pix`` had

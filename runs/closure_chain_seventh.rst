@@ -206,3 +206,79 @@ data pins, where the eleventh run's 2 stood.
 Marking the balance's nets as clocks before each incremental route changed the
 trunk figure by 3 nets, so the router's choice of layers for them is not
 settled by the signal type alone.
+
+Twelfth run: detailed route
+---------------------------
+
+The twelfth run was routed in detail under ``ROUTE_GATE=measure`` (11
+threads), since its global route missed the gate on overflow, setup and slew.
+The router reached 0 violations in its passes, and the antenna rounds then
+found 152, 12 and 3 nets and put in 737, 57 and 8 diodes, each with a full
+pass of the router (2,132, 258 and 76 diodes in the eleventh run). The stage
+took 2 hours 21 minutes against about three hours:
+
+::
+
+  report: 11_detail_route antenna_nets 2
+  report: 11_detail_route router_violations 0
+  report: 11_detail_route spef_opens: 0 of 93850 nets in pieces in .../11_detail_route.slow.spef
+
+The global route's own antenna check counted 17 nets where the detailed route's
+first check found 152, so the wires that the router lays differ enough from
+the guides to matter for the ratio.
+
+Twelfth run: ECO stage
+----------------------
+
+On the kit's extraction of the routed database, setup is -0.141 ns at ss, 0.257
+ns below the global route's estimate (+0.116 ns), with hold at ff +0.122 ns, 88
+slew pins and 1 capacitance pin. The ECO stage (49c9f73) added 8 cells and
+resized 5, changing 42 nets, routed them with every clock net held and 0
+router violations in 586 s, put diodes on 4 nets in its antenna round and
+routed those in 569 s, again with 0 violations. No net at a changed cell had
+a wire to put back (``wires_kept 0``). After the stage, on the flow's
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eleventh run, ECO at 3fb3856
+     - twelfth run, ECO at 49c9f73
+   * - setup at ss
+     - +0.012 ns
+     - +0.071 ns
+   * - hold at ff / ss
+     - +0.100 / +0.478 ns
+     - +0.121 / +0.530 ns
+   * - slew / capacitance pins at ss
+     - 116 / 0
+     - 76 / 1
+   * - arrival spread at ss, ``clk_core`` / ``clk_pix``
+     - 0.512 / 0.278 ns
+     - 0.462 / 0.257 ns
+   * - worst register clock pin at ss
+     - 0.195 ns
+     - 0.224 ns
+   * - antenna nets after the detailed route
+     - 5
+     - 2
+   * - nets in pieces in the extraction
+     - 0 of 93,736
+     - 0 of 93,858
+   * - cell area
+     - 842,632 um2, 49.11%
+     - 845,730 um2, 49.15%
+
+What was not run
+----------------
+
+The twelfth run's final database has not been through sign-off or the own
+checks, so its routing, DRC, LVS, antenna and slew figures stand only as the
+flow reports them. The eleventh run's sign-off ran without the lock comparison
+(second checkout) and without ``check-utilization``, ``scan-shift``,
+``xcheck`` and the tests of the own checks. Neither run has met the routing
+gate, and ``make signoff`` has not run from a clean checkout. The next causes
+to work on are the crowding at the north-west corner of ``u_bitbuf/u_ram_0``
+(overflow, the detoured scan enable net), the antenna nets that the detailed
+route leaves, and the trunk nets that the global route puts off met3 and met4.
