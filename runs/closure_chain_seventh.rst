@@ -282,3 +282,54 @@ gate, and ``make signoff`` has not run from a clean checkout. The next causes
 to work on are the crowding at the north-west corner of ``u_bitbuf/u_ram_0``
 (overflow, the detoured scan enable net), the antenna nets that the detailed
 route leaves, and the trunk nets that the global route puts off met3 and met4.
+
+Twelfth run: final database, partial sign-off
+---------------------------------------------
+
+The final stage made the twelfth run's final database and GDS. ``signoff run
+signoff/vdec.toml --only antenna,slack,electrical,clocks,routing,lvs`` was
+started on it, and the own checks ran on the same database. The session ended
+before the clocks, routing and LVS groups finished, and DRC was not run. What
+finished:
+
+::
+
+  OPEN  antenna      0 of 1 items passed, 262 s
+  OPEN  electrical   13 of 19 items passed, 858 s
+  PASS  slack        45 of 45 items passed, 858 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - eleventh run
+     - twelfth run
+   * - sign-off slack items
+     - 45 of 45
+     - 45 of 45
+   * - slew pins at ss / tt / ff
+     - 116 / 22 / 17, worst 3.59 ns
+     - 76 / 0 / 0, worst 0.891 ns (a diode)
+   * - capacitance pins at ss
+     - 0
+     - 1, ``u_bitbuf/u_ram_0/macro/dout1[0]`` at 29.9 fF against 27.56 fF
+   * - antenna nets
+     - 5
+     - 2, ratios 728 and 1,880 on met1
+   * - arrival spread at ss (own check)
+     - 0.519 / 0.278 ns
+     - 0.484 / 0.257 ns, pass
+   * - worst clock pin at ss (own check)
+     - 0.317 ns
+     - 0.311 ns, pass
+   * - worst register under a gate (own check)
+     - 129.7 um
+     - 129.7 um, pass
+   * - trunk wire at the rule (own check)
+     - 67.33%
+     - 69.14% (87.01% away from pins), fail
+
+The repairs after the last complete route took the detoured scan enable net
+of ``u_ssd_3`` out of the slew misses, and the 76 left at ss are diodes and
+buffer inputs on long nets, up to 0.891 ns. The one capacitance pin is an SRAM
+read data output; its net has not been read yet.

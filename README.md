@@ -4,7 +4,7 @@ Kamakura-VDEC (`vdec`) is the compressed-video decoder of an automotive display 
 
 ![Routed layout of vdec](runs/routed_7ebc294.png)
 
-The block is not signed off. The RTL is frozen at 84bbf85 (registered `in_ready`, predictor selects decoded in the transform), and the outline of 3,417 x 2,278 um is fixed for it. The flow is one chain: placement, clock tree, global route with repair and a routing gate, one detailed route, one ECO stage and the final stage. The last run through sign-off is the eleventh run of the chain (stage scripts of a7cf35c through the detailed route, ECO stage of 3fb3856; runs/closure_chain_seventh.rst), and the table below is from it. Every slack item and the clocks group pass there. It fails on one leaf net that the ECO stage's incremental route overwrote with a global wire (routing, DRC and LVS), fixed in 49c9f73, on 5 antenna nets and on 116 slew pins. The twelfth run (global route repairs of 4abbf0a, ECO stage of 49c9f73) has been routed and taken through its ECO stage with 0 router violations, 2 antenna nets, setup +0.071 ns and hold at ff +0.121 ns at ss on the flow's extraction and 76 slew pins, and has not been through sign-off. The layout picture is from the eighth run.
+The block is not signed off. The RTL is frozen at 84bbf85 (registered `in_ready`, predictor selects decoded in the transform), and the outline of 3,417 x 2,278 um is fixed for it. The flow is one chain: placement, clock tree, global route with repair and a routing gate, one detailed route, one ECO stage and the final stage. The last run through sign-off is the eleventh run of the chain (stage scripts of a7cf35c through the detailed route, ECO stage of 3fb3856; runs/closure_chain_seventh.rst), and the table below is from it. Every slack item and the clocks group pass there. It fails on one leaf net that the ECO stage's incremental route overwrote with a global wire (routing, DRC and LVS), fixed in 49c9f73, on 5 antenna nets and on 116 slew pins. The twelfth run (global route repairs of 4abbf0a, ECO stage of 49c9f73) has been routed and taken through its ECO stage with 0 router violations, 2 antenna nets, setup +0.071 ns and hold at ff +0.121 ns at ss on the flow's extraction and 76 slew pins, and through the final stage. On its final database the sign-off slack items all pass, 76 slew pins at ss (worst 0.891 ns), 1 SRAM read data pin at 29.9 fF and 2 antenna nets remain, and the own checks pass on skew, clock slew and gate radius (trunks 69.14%); its clocks, routing, DRC and LVS groups have not finished a run (runs/closure_chain_seventh.rst). The layout picture is from the eighth run.
 
 ## Targets and results
 
