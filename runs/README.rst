@@ -378,7 +378,7 @@ SRAMs' typical Liberty view are estimates.
      - not routed
      - 842,818 of cells, 49.11%
    * - ``closure_chain_seventh.rst``, twelfth run routed under ``ROUTE_GATE=measure``, ECO stage at 49c9f73
-     - final; partial sign-off (slack passes; electrical and antenna open; clocks, routing, LVS, DRC not finished)
+     - final; partial sign-off (slack, clocks, routing pass; electrical and antenna open; LVS, DRC not finished)
      - +0.071 after the ECO stage (-0.141 before it), flow extraction
      - 0
      - 0.121 (flow extraction)

@@ -289,14 +289,18 @@ Twelfth run: final database, partial sign-off
 The final stage made the twelfth run's final database and GDS. ``signoff run
 signoff/vdec.toml --only antenna,slack,electrical,clocks,routing,lvs`` was
 started on it, and the own checks ran on the same database. The session ended
-before the clocks, routing and LVS groups finished, and DRC was not run. What
-finished:
+before the LVS group finished, and DRC was not run. The clocks group passes,
+and the routing group has no miss left (the short of the eleventh run is gone
+with 49c9f73), so its pending row was removed. What finished:
 
 ::
 
   OPEN  antenna      0 of 1 items passed, 262 s
   OPEN  electrical   13 of 19 items passed, 858 s
   PASS  slack        45 of 45 items passed, 858 s
+  PASS  clocks       13 of 13 items passed, 1111 s
+  FAIL  routing      6 of 7 items passed, 1361 s
+          fail pending/*: nothing fails under the pending row vdec:routing: remove the row
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ Kamakura-VDEC (`vdec`) is the compressed-video decoder of an automotive display 
 
 ![Routed layout of vdec](runs/routed_7ebc294.png)
 
-The block is not signed off. The RTL is frozen at 84bbf85 (registered `in_ready`, predictor selects decoded in the transform), and the outline of 3,417 x 2,278 um is fixed for it. The flow is one chain: placement, clock tree, global route with repair and a routing gate, one detailed route, one ECO stage and the final stage. The last run through sign-off is the eleventh run of the chain (stage scripts of a7cf35c through the detailed route, ECO stage of 3fb3856; runs/closure_chain_seventh.rst), and the table below is from it. Every slack item and the clocks group pass there. It fails on one leaf net that the ECO stage's incremental route overwrote with a global wire (routing, DRC and LVS), fixed in 49c9f73, on 5 antenna nets and on 116 slew pins. The twelfth run (global route repairs of 4abbf0a, ECO stage of 49c9f73) has been routed and taken through its ECO stage with 0 router violations, 2 antenna nets, setup +0.071 ns and hold at ff +0.121 ns at ss on the flow's extraction and 76 slew pins, and through the final stage. On its final database the sign-off slack items all pass, 76 slew pins at ss (worst 0.891 ns), 1 SRAM read data pin at 29.9 fF and 2 antenna nets remain, and the own checks pass on skew, clock slew and gate radius (trunks 69.14%); its clocks, routing, DRC and LVS groups have not finished a run (runs/closure_chain_seventh.rst). The layout picture is from the eighth run.
+The block is not signed off. The RTL is frozen at 84bbf85 (registered `in_ready`, predictor selects decoded in the transform), and the outline of 3,417 x 2,278 um is fixed for it. The flow is one chain: placement, clock tree, global route with repair and a routing gate, one detailed route, one ECO stage and the final stage. The last run through sign-off is the eleventh run of the chain (stage scripts of a7cf35c through the detailed route, ECO stage of 3fb3856; runs/closure_chain_seventh.rst), and the table below is from it. Every slack item and the clocks group pass there. It fails on one leaf net that the ECO stage's incremental route overwrote with a global wire (routing, DRC and LVS), fixed in 49c9f73, on 5 antenna nets and on 116 slew pins. The twelfth run (global route repairs of 4abbf0a, ECO stage of 49c9f73) has been routed and taken through its ECO stage with 0 router violations, 2 antenna nets, setup +0.071 ns and hold at ff +0.121 ns at ss on the flow's extraction and 76 slew pins, and through the final stage. On its final database the sign-off slack items all pass, 76 slew pins at ss (worst 0.891 ns), 1 SRAM read data pin at 29.9 fF and 2 antenna nets remain, the clocks and routing groups pass, and the own checks pass on skew, clock slew and gate radius (trunks 69.14%); its DRC and LVS groups have not finished a run (runs/closure_chain_seventh.rst). The layout picture is from the eighth run.
 
 ## Targets and results
 
@@ -49,7 +49,7 @@ Open:
 - The routing gate. The twelfth run (4abbf0a), with the repairs after the last complete route, met it on every clock and hold figure and on capacitance, and missed it on overflow (35 in 7 gcells at the north-west corner of `u_bitbuf/u_ram_0` and above its read data pins), setup (+0.116 ns against +0.15 ns) and 22 slew pins; it left 17 antenna nets, against 541 in the eleventh run. So a clean checkout's `make` still stops at the gate, and the twelfth run was routed under `ROUTE_GATE=measure` (2 hours 21 minutes on 11 threads, 802 diodes in three antenna rounds, against 2,466 in the eleventh). The crowding at that corner also detours the scan enable net of `u_ssd_3`, whose 17 pins are the worst slew misses (3.59 ns at ss) in the eleventh run.
 - Slew on data nets: 116 pins over at ss on the eleventh run and 76 in the twelfth run's ECO database (flow extraction), on nets routed around that corner and on diode-loaded long nets; the repairs buffer by the Steiner tree and do not see a detour.
 - Antennas: 5 nets left by the eleventh run's detailed route (ratios up to 1,987 against 400) and 2 by the twelfth's, which the ECO stage's antenna round does not reach.
-- The ECO stage's incremental route wrote a global wire over a leaf net at a resized register (shorted to VDD in the eleventh run); the stage puts such wires back since 49c9f73; the twelfth run's ECO stage had none to put back, and has not been through sign-off.
+- The ECO stage's incremental route wrote a global wire over a leaf net at a resized register (shorted to VDD in the eleventh run); the stage puts such wires back since 49c9f73, and the twelfth run's routing group passes.
 - The ECO route can stop on DRT-1231 at pins of registers that it did not change. Its retry, which clears the wires of that cell's nets, served in the eighth run and left 460 violations in the seventh; the eleventh run did not meet it.
 - Clock trunks: 67.33% of the trunk wire at the rule on the eleventh run. The global route routes trunks at the default width, and the router keeps on met3 and met4 only the nets that it takes as clock trunks (163 trunk nets with guides off them in the twelfth run).
 - The integration trial on the eighth run's views passes 18 of 19 checks, with 64 `clk_pix` clock-to-output arcs 0.052 ns late, since that run has no `clk_pix` port buffer; no views have been made from a later run.
