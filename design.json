@@ -68,10 +68,10 @@
       "+test=small",
       "+test=errors",
       "+test=underflow",
-      "+test=reset_core",
       "+test=reset_pix",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=reset_sweep",
+      "+test=reset_timing",
       "+test=stalls",
       "+test=stream_reset"
     ]

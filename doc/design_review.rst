@@ -50,8 +50,8 @@ Plan review
      - Either reset flushes both ends of every crossing through a queue
        reset that is synchronized into each domain. The pixel timing
        generator stays on ``rst_pix_n`` alone.
-     - Bench runs ``reset_core``, ``reset_pix``, ``reset_both`` and
-       ``reset_sweep``, each at the minimum length and with an access in the
+     - Bench runs ``stream_reset``, ``reset_pix``, ``reset_both``,
+       ``reset_sweep`` and ``reset_timing``, each at the minimum length and with an access in the
        first cycle after release
    * - R4
      - With the bit buffer full, a configuration packet for picture N+1 takes
@@ -165,8 +165,8 @@ Second reading
        synchronous clear, held until both sides have cleared.
      - Sign-off ``crossings`` (the raw resets reach only reset synchronizers,
        and the flush request enters a running domain through a two-flop
-       synchronizer), bench runs ``reset_sweep``, ``reset_core`` and
-       ``reset_pix``
+       synchronizer), bench runs ``reset_sweep``, ``stream_reset``,
+       ``reset_pix`` and ``reset_timing``
    * - S6
      - The link is part-way through a compressed packet when ``rst_core_n``
        alone is pulsed. After release the receiver takes the next payload
@@ -176,7 +176,7 @@ Second reading
      - A core reset also restarts the link's packet stream. The link drops the
        packet that the reset cut, and the first word after release is a
        configuration packet header. The interface notes state the rule.
-     - Bench run ``reset_core`` (the link restarts with a configuration
+     - Bench run ``stream_reset`` (the link restarts with a configuration
        packet)
 
 Zero-delay simulation cannot show S5, because the fault lies in an

@@ -47,6 +47,11 @@ file says so in its first line.
      - 6
      - self-contained pictures, each after its own configuration packet, so
        the link can restart at any of them
+   * - ``timing_update``
+     - 2
+     - a 28x2 and a 12x2 picture with blanking and sync polarity that differ
+       from each other and from the reset values. The second packet writes
+       only the nine registers that change
 
 ``make model-test`` runs the model's self-test. It encodes and decodes random
 small pictures, checks lossless settings for exact RGB, rederives the mux word
@@ -117,11 +122,6 @@ fails a run that does not finish. The clock phase between ``clk_core`` and
      - The link pauses in mid-picture. A display underflow word must come,
        the rest of that frame must be blank, and every later frame must
        start at line 0 of a picture
-   * - ``reset_core``
-     - reset
-     - ``rst_core_n`` alone for 200 ns in mid-traffic. The link restarts at
-       a configuration packet, the display timing keeps running with blank
-       frames, and later pictures decode correctly
    * - ``reset_pix``
      - reset
      - ``rst_pix_n`` alone for 200 ns in mid-traffic, with no packet after
@@ -139,15 +139,28 @@ fails a run that does not finish. The clock phase between ``clk_core`` and
        at sixteen offsets of one core clock from the end of a displayed
        segment, so the pulses meet every cycle of both queue crossings.
        Pictures must resume after each
+   * - ``reset_timing``
+     - timing_update
+     - Picture 0 is shown and the display is idle in its timing. Picture 1
+       follows, and ``rst_core_n`` falls at 100 offsets of one core cycle
+       from the edge that takes its configuration header, which covers its
+       whole timing update handshake. Until picture 0 is sent again and shown,
+       ``pix_de``, ``pix_hsync`` and ``pix_vsync`` must fit the timing of
+       picture 0 or picture 1 at every clock, never the reset timing. A
+       timing restart at the first line of the vertical front porch is
+       accepted at any clock. Each failing offset is reported once
    * - ``stalls``
      - small
      - Random gaps on the link and ``st_ready`` held low until the status
        FIFO overflows. Bit 15 must appear, and pictures must still be shown
    * - ``stream_reset``
      - reset
-     - The case three times. The link is first quiet through the first reset,
-       a core reset in mid-traffic, a pixel reset and both resets together,
-       and offers its next word in the cycle in which each reset ends. The
+     - The case three times. The link is quiet through the first reset. Then
+       ``rst_core_n`` alone for 200 ns in mid-traffic, with the restart header
+       on offer through it: the link restarts at a configuration packet, the
+       display timing keeps running with blank frames, and later pictures
+       decode correctly. Then the link is quiet through a core reset in
+       mid-traffic, a pixel reset and both resets together, and offers its next word in the cycle in which each reset ends. The
        word must be taken at edge 4 after a core release and at edge 1 after
        the pixel release, which comes while no word can be held. Then two
        more core resets, one in mid-traffic and one while the receiver's
@@ -282,3 +295,25 @@ at edge 4 after every core release. On the 12 runs, ``signoff run --only
 lock,design,bench,mutants,coverage`` in CI on a clean clone of b95bb1a passes
 bench, coverage and mutants, with the three survivors above and no other.
 Gate simulation has not been run on these 12 runs.
+
+The ``reset_timing`` run came with the repair that took the core reset off
+``active_timing`` in ``vdec_reorder_write``. It took the place of the
+``reset_core`` run, whose core reset in mid-traffic now opens the
+``stream_reset`` run, since sign-off allows twelve runs. On the RTL before the
+repair, ``reset_timing`` fails at 6 of its 100 offsets (64 to 69 core cycles
+after the header), where the display leaves the timing of picture 0 for the
+reset timing, and it fails at 5 or 6 offsets with seeds 1 to 8. On the
+repaired RTL ``tb/run_bench.sh`` passes all 12 runs in 9.7 s of simulation,
+and ``signoff run --only lock,design,bench,mutants,coverage`` on the working
+tree passes bench, coverage (99.78% of lines, 98.70% of branches) and mutants
+(28 of 30, and 19 of 20 in control logic), with the three survivors above and
+no other. ``make xcheck`` and ``make model-test`` pass on the same tree.
+
+Verilator's default start state has every register at zero, so the reset
+synchronizer outputs start low and the first reset gives them no falling
+edge. Registers of ``vdec_rx`` behind a clock gate that stays closed then
+keep zero instead of their reset values, and a first configuration packet
+that does not write every register decodes wrongly in that start state. The
+hardware resets on the level, so this is a property of the simulation. The
+cases' first packets write every register, and ``reset_both`` runs from a
+random start state.

@@ -169,8 +169,8 @@ foreach {group range} $west_pins {
   set_io_pin_constraint -region left:$y0-$y1 -pin_names [port_names [dict get $west_groups $group]]
 }
 
-# in_ready follows the packet type bits in_data[31:24] through one compare, within the
-# 2.3 ns left between the two port budgets, so it stands among those pins.
+# in_ready comes from a register of the receiver's skid buffer, whose other
+# registers take in_data, so it stands among the data pins.
 set stream_pins {in_valid}
 for {set bit 0} {$bit < 32} {incr bit} {
   if {$bit == 28} { lappend stream_pins in_ready }

@@ -288,12 +288,35 @@ def case_reset(folder):
     return result
 
 
+def case_timing_update(folder):
+    case = Case("timing_update")
+    restarts = []
+    settings = [
+        dict(PIC_WIDTH=28, PIC_HEIGHT=2, H_FRONT=1, H_SYNC=2, H_BACK=3, V_FRONT=2, V_SYNC=3,
+             V_BACK=2, SYNC_POL=0b10),
+        dict(PIC_WIDTH=12, PIC_HEIGHT=2, H_FRONT=3, H_SYNC=1, H_BACK=1, V_FRONT=2, V_SYNC=3,
+             V_BACK=2, SYNC_POL=0b00),
+    ]
+
+    # picture 0's packet writes every register, as in the other cases. Picture 1's writes only
+    # the nine that differ, so its timing update follows the header closely, and it still
+    # decodes as listed from a restart at that header.
+    for index, changes in enumerate(settings):
+        restarts.append(len(case.stream.words))
+        case.configure(changes, full=index == 0)
+        case.send_picture(picture(changes["PIC_WIDTH"], 2, 700 + index), seed=70 + index)
+    result = case.build(folder, [0x10, 0x10])
+    write_hex(os.path.join(folder, "restart.hex"), restarts)
+    return result
+
+
 CASES = {
     "workload": case_workload,
     "config_change": case_config_change,
     "small": case_small,
     "errors": case_errors,
     "reset": case_reset,
+    "timing_update": case_timing_update,
 }
 
 

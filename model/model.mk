@@ -1,5 +1,5 @@
 PYTHON ?= python3
-MODEL_CASES := workload config_change small errors reset
+MODEL_CASES := workload config_change small errors reset timing_update
 
 .PHONY: cases model-test model-dumps
 

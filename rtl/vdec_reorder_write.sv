@@ -232,25 +232,21 @@ module vdec_reorder_write
   end
 
   // TIMING UPDATE
-  // Four-phase request: the register below holds still from the request
-  // until the acknowledge, and a core reset only lowers the request.
+  // The pixel side may still load active_timing for a few pixel clocks after a
+  // core reset lowers the request, so the register has no reset. It is loaded
+  // at the edge that raises the request, and the first picture after a core
+  // reset always carries a new set.
   logic timing_clock;
 
-  // The gate also opens during reset, so that a simulator that starts with the
-  // reset already low still clocks the reset value in.
   vdec_clock_gate u_timing_gate (
     .clock       (clock),
-    .enable      (latch_timing | ~reset_n),
+    .enable      (latch_timing),
     .test_enable (scan_enable),
     .gated_clock (timing_clock)
   );
 
-  always_ff @(posedge timing_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      active_timing <= RESET_TIMING;
-    end else begin
-      active_timing <= timing;
-    end
+  always_ff @(posedge timing_clock) begin
+    active_timing <= timing;
   end
 
   always_ff @(posedge clock or negedge reset_n) begin

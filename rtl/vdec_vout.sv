@@ -44,8 +44,9 @@ module vdec_vout
     .gated_clock (timing_clock)
   );
 
-  // The update timing comes straight from the core side register, which holds
-  // still while the update request is pending.
+  // The update timing comes straight from the core side register. It has no
+  // reset and holds still from the update request until the acknowledge has
+  // returned to the core.
   always_ff @(posedge timing_clock or negedge reset_n) begin
     if (!reset_n) begin
       timing <= RESET_TIMING;

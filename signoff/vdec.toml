@@ -85,7 +85,7 @@ reason = "Return FIFO words, read by the core only where the synchronized write 
 [[crossing]]
 scheme = "qualified"
 from = ["*active_timing*"]
-reason = "Video timing registers, held while the update request is high and taken by the pixel side only on the synchronized request"
+reason = "Video timing registers without reset, loaded only at the core edge that raises the update request and held from the request until its acknowledge has returned, so no reset of either domain changes them while the pixel side may take them on the synchronized request"
 
 [[crossing]]
 scheme = "other"

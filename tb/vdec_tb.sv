@@ -267,9 +267,9 @@ module vdec_tb;
     end
 
     // RESTART POINTS
-    // The reset case lists the configuration header in front of each picture, where the link
+    // The reset cases list the configuration header in front of each picture, where the link
     // restarts after a core reset. Other cases restart from a replayed configuration packet.
-    if (case_name == "reset") begin
+    if (case_name == "reset" || case_name == "timing_update") begin
       for (int m = 0; m < PICTURES; m++) restart_mem[m] = 32'hffff_ffff;
       $readmemh({folder, "restart.hex"}, restart_mem);
       restart_points = 1'b1;
@@ -345,6 +345,7 @@ module vdec_tb;
   int  link_gap_percent = 0;
   int  link_gap_longest = 1;
   int  link_passes = 1;
+  bit  link_restart_first = 1'b0;       // a core reset sends the link back to picture 0
   int  link_pass = 1;
   int  link_pause_word = -1;
   bit  link_pause_hold = 1'b0;
@@ -456,6 +457,7 @@ module vdec_tb;
     prefix_kinds.delete();
     if (entry_count > 0 && !entry_complete[entry_count - 1]) m = entry_meta[entry_count - 1];
     else m = link_next_picture;
+    if (link_restart_first) m = 0;
     if (m >= picture_count) begin
       if (link_pass < link_passes) begin
         link_pass++;
@@ -1004,6 +1006,87 @@ module vdec_tb;
     end
   end
 
+  // TIMING TRACKER
+  // Keeps every position in the timings of pictures 0 and 1 at which pix_de, pix_hsync and
+  // pix_vsync could be, blank or not. An update that reaches an idle display restarts the
+  // timing at the first line of the vertical front porch, and the bench can't see when it
+  // arrives, so that position of either timing is added at every clock. A frame end may also
+  // pass to either timing.
+  localparam int TRACK_CLOCKS = 4096;
+
+  int       track_length [2];
+  int       track_restart [2];
+  bit [2:0] track_levels [2][TRACK_CLOCKS];   // pix_de, pix_hsync, pix_vsync
+  bit       track_alive [2][TRACK_CLOCKS];
+  bit       track_enabled = 1'b0;
+  int       track_misses = 0;                 // clocks that fit no position
+  longint   track_first_miss = 0;
+  longint   track_last_miss = 0;
+  bit [2:0] track_first_levels = '0;
+
+  function automatic void track_setup();
+    int width;
+    int line_clocks;
+    int line;
+    int clock;
+    int sync_pol;
+    bit hsync_active;
+    bit vsync_active;
+    for (int t = 0; t < 2; t++) begin
+      width = pic_width[t] / 2;
+      line_clocks = width + pic_h_front[t] + pic_h_sync[t] + pic_h_back[t];
+      sync_pol = pic_sync_pol[t];
+      track_length[t] = line_clocks * (pic_height[t] + pic_v_front[t] + pic_v_sync[t] + pic_v_back[t]);
+      track_restart[t] = line_clocks * pic_height[t];
+      if (track_length[t] > TRACK_CLOCKS) begin
+        fail($sformatf("frame of picture %0d is too long for the timing tracker", t));
+        $finish;
+      end
+      for (int p = 0; p < track_length[t]; p++) begin
+        line = p / line_clocks;
+        clock = p % line_clocks;
+        hsync_active = clock >= width + pic_h_front[t] && clock < width + pic_h_front[t] + pic_h_sync[t];
+        vsync_active = line >= pic_height[t] + pic_v_front[t] && line < pic_height[t] + pic_v_front[t] + pic_v_sync[t];
+        track_levels[t][p] = {line < pic_height[t] && clock < width,
+                              hsync_active ? sync_pol[0] : !sync_pol[0],
+                              vsync_active ? sync_pol[1] : !sync_pol[1]};
+      end
+    end
+  endfunction
+
+  function automatic void track_seed();
+    for (int t = 0; t < 2; t++) for (int p = 0; p < track_length[t]; p++) track_alive[t][p] = 1'b1;
+  endfunction
+
+  always @(negedge clk_pix) begin
+    bit [2:0] levels;
+    bit wrap;
+    bit any;
+    if (rst_pix_n && track_enabled) begin
+      levels = {pix_de, pix_hsync, pix_vsync};
+      wrap = track_alive[0][track_length[0] - 1] || track_alive[1][track_length[1] - 1];
+      any = 1'b0;
+      for (int t = 0; t < 2; t++) begin
+        for (int p = track_length[t] - 1; p > 0; p--) track_alive[t][p] = track_alive[t][p - 1];
+        track_alive[t][0] = wrap;
+        track_alive[t][track_restart[t]] = 1'b1;
+        for (int p = 0; p < track_length[t]; p++) begin
+          track_alive[t][p] = track_alive[t][p] && track_levels[t][p] == levels;
+          any = any || track_alive[t][p];
+        end
+      end
+      if (!any) begin
+        if (track_misses == 0) begin
+          track_first_miss = pixel_clock;
+          track_first_levels = levels;
+        end
+        track_last_miss = pixel_clock;
+        track_misses++;
+        track_seed();
+      end
+    end
+  end
+
   // RESETS
   int core_resets = 0;
   int pixel_resets = 0;
@@ -1174,7 +1257,7 @@ module vdec_tb;
         underflow_allowed = 1'b1;
         underflow_required = 1'b1;
       end
-      "reset_core", "reset_both": begin
+      "reset_both": begin
         case_name = "reset";
         link_passes = 2;
         underflow_allowed = 1'b1;
@@ -1198,6 +1281,10 @@ module vdec_tb;
         st_ready_percent = 70;
         link_passes = 3;
         lost_words_required = 1'b1;
+      end
+      "reset_timing": begin
+        case_name = "timing_update";
+        link_restart_first = 1'b1;
       end
       "stream_reset": begin
         case_name = "reset";
@@ -1323,6 +1410,60 @@ module vdec_tb;
       wait_shown_after(shown);
     end
     link_passes = link_pass;
+  endtask
+
+  // Picture 1 is sent with the display idle in the timing of picture 0, and rst_core_n falls
+  // one core cycle later at each step, counted from the edge that takes picture 1's
+  // configuration header. Its timing update is requested about 65 core cycles after that
+  // edge, and the acknowledge is back low by about cycle 85, so 100 steps cover the whole
+  // handshake with margin. The link goes back to picture 0 after each reset and holds
+  // picture 1 until picture 0 has been shown again.
+  localparam int TIMING_OFFSETS = 100;
+
+  task automatic run_reset_timing();
+    int header;
+    int entry;
+    int failing;
+    longint reset_clock;
+    longint distance;
+    string side;
+
+    header = int'(restart_mem[1]);
+    link_pause_word = header;
+    link_pause_hold = 1'b1;
+    wait_shown_after(0);
+    track_setup();
+    track_seed();
+    track_enabled = 1'b1;
+
+    failing = 0;
+    for (int offset = 0; offset < TIMING_OFFSETS; offset++) begin
+      track_misses = 0;
+      link_pause_hold = 1'b0;
+      do begin
+        @(posedge clk_core);
+        #(0.5);
+      end while (cursor <= header);
+      link_pause_hold = 1'b1;
+
+      repeat (offset) @(posedge clk_core);
+      mid_core_cycle();
+      reset_clock = pixel_clock;
+      pulse_core_reset(RESET_NS);
+      entry = entry_count;
+      while (display_next <= entry) @(negedge clk_pix);
+
+      if (track_misses > 0) begin
+        failing++;
+        distance = track_first_miss - reset_clock;
+        side = distance < 0 ? "before" : "after";
+        fail($sformatf("core reset %0d core cycles after the header of picture 1: at pixel clock %0d %s rst_core_n fell, pix_de, pix_hsync, pix_vsync %03b fit neither the timing of picture 0 nor that of picture 1 (%0d such clocks within %0d)",
+                       offset, distance < 0 ? -distance : distance, side, track_first_levels, track_misses,
+                       track_last_miss - track_first_miss + 1));
+      end
+    end
+    $display("timing update sweep: %0d of %0d core reset offsets failed", failing, TIMING_OFFSETS);
+    link_pause_hold = 1'b0;
   endtask
 
   // Two pauses in two pictures give two underflows, so the count is seen to step.
@@ -1462,7 +1603,8 @@ module vdec_tb;
     limit_ns = 2.0e5;
     for (int m = 0; m < picture_count; m++) limit_ns += 3.0 * frame_ns(m) + 20.0 * core_period * pic_words[m];
     if (test_name == "reset_sweep") limit_ns = limit_ns + 24.0 * 4.0 * frame_ns(0);
-    if (test_name == "stream_reset") limit_ns = limit_ns + 6.0 * 4.0 * frame_ns(0);
+    if (test_name == "stream_reset") limit_ns = limit_ns + 8.0 * 4.0 * frame_ns(0);
+    if (test_name == "reset_timing") limit_ns = limit_ns + real'(TIMING_OFFSETS) * (limit_ns - 2.0e5);
     if (link_passes > 1) limit_ns = 2.0 * limit_ns;
     fork
       begin
@@ -1478,13 +1620,14 @@ module vdec_tb;
     first_reset();
 
     case (test_name)
-      "reset_core": run_reset_core();
       "reset_pix": run_reset_pix();
       "reset_both": run_reset_both();
       "reset_sweep": run_reset_sweep();
+      "reset_timing": run_reset_timing();
       "underflow": run_underflow();
       "stalls": run_stalls();
       "stream_reset": begin
+        run_reset_core();
         run_first_after_reset();
         run_reset_offer();
       end
