@@ -175,8 +175,8 @@ Clocks and resets
      - 12.7 fF
 
 Hold uncertainty is 0.05 ns on every clock. The two functional clocks may have
-any phase and frequency relation, because every crossing inside the block is
-synchronized. The block holds its own skew in each domain (0.6 ns in the
+any phase relation. Each runs at most at its rated frequency, and ``clk_core``
+at no less than a quarter of the ``clk_pix`` frequency. The block holds its own skew in each domain (0.6 ns in the
 specification), and the port budgets count from the mean clock arrival at the
 port registers, so the chip sees the block's insertion delay in the timing
 model.
@@ -201,16 +201,15 @@ model's pin capacitance.
      - ``clk_core``
      - asynchronous
      - two-flop synchronizer on ``clk_core``
-     - 200 ns with both clocks running
+     - see below
    * - ``rst_pix_n``
      - ``clk_pix``
      - asynchronous
      - two-flop synchronizer on ``clk_pix``
-     - 200 ns with both clocks running
+     - see below
 
-The 200 ns are eight pixel clocks and fifteen core clocks, which cover the
-synchronizers of both domains and the handshake that flushes the reorder
-queue. Either reset may be pulsed alone, or both together. No order is set
+The minimum low time of each reset is given in the specification
+(*Kamakura-VDEC specification*, section Resets). Either reset may be pulsed alone, or both together. No order is set
 between them, and the chip need not time their release. The bench covers each
 alone, in mid-traffic, and both together (*Kamakura-VDEC verification plan*,
 section Testbench). What each

@@ -206,7 +206,7 @@ and ``in_ready`` stays high. A word is held at the buffer output in two cases:
   alignment word of a configuration header (*Kamakura-VDEC specification*,
   section Configuration) is still waiting for room;
 - a configuration header, while a pending set exists and a compressed word has
-  been written since that set's header (a header with another tag).
+  been written since that set's header.
 
 Configuration payload words, words of unknown packets and data headers are
 never held. ``in_ready`` is low exactly when the buffer holds two words, and
@@ -367,7 +367,7 @@ Status stream
 Status words leave on ``st_data``, ``st_valid`` and ``st_ready``. A word moves
 on a rising edge of ``clk_core`` at which ``st_valid`` and ``st_ready`` are
 both high, and ``st_data`` holds still while ``st_valid`` is high and
-``st_ready`` low. The status stream never stalls decoding.
+``st_ready`` low, and ``st_valid`` stays high until the word is taken. The status stream never stalls decoding.
 
 .. list-table:: Status word
    :header-rows: 1
@@ -392,7 +392,8 @@ both high, and ``st_data`` holds still while ``st_valid`` is high and
      - picture decoded, after the buffer model has taken its last block
      - picture number since core reset, from 0, modulo 4,096
      - bit 0 buffer underflow, bit 1 buffer overflow, bit 2 mode error,
-       bit 3 stream error since the previous picture word, bit 4 new
+       bit 3 stream error since the previous picture, whether or not its
+       word entered the FIFO, bit 4 new
        configuration applied at this picture, bit 15 words lost
    * - 2
      - display underflow
@@ -431,11 +432,14 @@ specification gives what each reset does inside the block. At the ports:
    * - ``pix_*``
      - the timing keeps running, and frames are blank
      - blank frames until a picture decoded after the reset is shown
-     - all 0 while low, then blank frames from the first line of the
-       vertical front porch until the next picture is shown
+     - all 0 while low, then blank frames in the reset timing from the
+       first line of the vertical front porch, whose first clock is at the
+       ports from edge 6 after the release, until the next picture is shown
 
 "Blank" means that ``pix_de``, ``pix_hsync`` and ``pix_vsync`` follow the
-timing and ``pix_data`` is zero. A transfer offered in the first cycle after
+timing and ``pix_data`` is zero. Edges of ``clk_pix`` are counted as for
+``in_ready`` (see `In reset`_), from the first rising edge after ``rst_pix_n``
+rises. A transfer offered in the first cycle after
 a core reset is held by the link until ``in_ready`` is high, and is then taken
 at edge 4. A transfer offered in the first cycle after a pixel reset is not
 affected. After a core reset the link restarts its packet stream with a
@@ -457,9 +461,9 @@ stage takes the new set from the picture's first block.
 
 - Compressed words are taken whenever the bit buffer holds fewer than 1,024
   words, whether or not a set is pending.
-- A second configuration header with the same tag merges its writes into the
-  pending set. A header with another tag is held (``in_ready`` low) until the
-  pending set has become active.
+- A second configuration header merges its writes into the pending set when
+  no compressed word has been written since that set's header. Any other
+  header is held (``in_ready`` low) until the pending set has become active.
 - A configuration header that arrives at an odd write address makes the
   receiver write one zero word into the bit buffer, set the stream error flag,
   and tag the set with the even address that follows. The zero word takes a

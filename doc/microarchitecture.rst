@@ -201,7 +201,7 @@ Queue and pixel side
 Resets and flush
 ----------------
 
-``vdec`` holds one ``vdec_reset_sync`` for each domain, and the queue flush
-logic combines the raw resets as the specification states. In test mode the
+``vdec`` holds one ``vdec_reset_sync`` for each domain, and ``vdec_flush``
+takes the synchronized resets of those two instances. In test mode the
 reset synchronizers pass the raw resets and ``vdec_clock_mux`` gives the pixel
 domain ``clk_core``.

@@ -145,8 +145,8 @@ output is used by these rules:
 
 - a compressed word is used whenever the bit buffer holds fewer than 1,024
   words and no alignment word is waiting;
-- a configuration header is used unless a pending set exists with a tag other
-  than the current write address (see `Configuration`_);
+- a configuration header is used unless a compressed word has been written
+  since the pending set's header (see `Configuration`_);
 - headers of other packets, configuration payload words and the words of
   unknown packets are used at once.
 
@@ -163,9 +163,10 @@ configuration registers. The set's *tag* is the bit buffer write address when
 its header is taken: the count of compressed words written since the last core
 reset, modulo 2,048. When the header is taken and no set is pending, the
 pending set is first loaded with the newest set (the active one), then written.
-A second header with the same tag merges its writes into the same pending set,
-so any number of back-to-back configuration packets are accepted. A header with
-a different tag waits until the pending set has been applied.
+A second header merges its writes into the same pending set when no
+compressed word has been written since the pending set's header, so any number
+of back-to-back configuration packets are accepted. Any other header waits
+until the pending set has been applied.
 
 A mux word is two words at an even address. If a configuration header arrives
 while the write address is odd, the receiver writes one zero word into the bit
@@ -173,8 +174,13 @@ buffer first, sets the stream error flag, and tags the set with the even
 address that follows. This keeps every picture's data in whole mux words, so a
 read never waits for a partner word held back by a stalled header.
 
-The parser applies the pending set at the start of a picture, when every word
-before the tag has been read and the picture's first mux word (the two words
+The zero word repairs a picture that lost its last word. Any other word lost
+or added within a picture moves the next picture start off the tag, so the set
+is not applied, and the next configuration header with another tag is held
+until a core reset.
+
+The parser applies the pending set at the start of a picture that begins
+exactly at the tag, when every word before the tag has been read and the picture's first mux word (the two words
 from the tag on) is in the bit buffer. Waiting for that mux word keeps a second
 configuration header at the same write address in the same set, even when the
 decoder has caught up with the link. At that point the set becomes the active set, and
@@ -432,7 +438,8 @@ timing. While the pixel side is idle, that is in a frame that started blank,
 an update restarts the timing at once, at the first line of the vertical front
 porch. A frame that started with a picture always runs to its end with its own
 timing, even when a flush or an underflow blanks the rest of it, so that the
-panel never sees a short frame.
+panel never sees a short frame. A frame blanked by a flush is not a display
+underflow.
 
 If a pixel that a frame needs is in a segment that is not yet complete, that is
 a display underflow. The rest of the frame is blank, a display underflow word
@@ -453,9 +460,9 @@ Resets
 
 ``rst_core_n`` and ``rst_pix_n`` are asserted asynchronously and released
 through ``vdec_reset_sync`` in their own domain. Each must be held low for at
-least 200 ns while both clocks run: eight pixel clocks and fifteen core clocks,
-which covers the two-flop synchronizers of both domains and the queue flush
-handshake.
+least fifteen ``clk_core`` cycles and eight ``clk_pix`` cycles, with both clocks
+running (200 ns at the rated clocks). That covers the two-flop synchronizers of
+both domains and the queue flush handshake.
 
 Either reset also flushes the reorder queue on both sides. In the domain whose
 own reset is low the flush acts at once. In the other domain the request
@@ -481,9 +488,11 @@ alone.
      - The queue is flushed. Decoding goes on: decoded blocks are discarded
        until the next picture's first block, which is written with the
        active timing.
-     - Outputs are low during reset. The timing restarts from its reset
-       values at the first line of the vertical front porch, takes the
-       active timing when it arrives, and shows the next picture.
+     - Outputs are low during reset. The timing restarts from the reset
+       values of the timing registers (*Kamakura-VDEC interface*, section
+       Configuration registers) at the first line of the vertical front
+       porch, which reaches the ports at edge 6 after the release. It takes
+       the active timing when it arrives, and shows the next picture.
    * - both
      - As a core reset.
      - As a pixel reset; frames are blank until a picture decoded after the
