@@ -223,8 +223,15 @@ proc arrival_spread {clock} {
   }
   return [sta::time_sta_ui [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 }
-if {$overflow > 0} {
-  puts "report: 10_global_route incremental_overflow $overflow"
+# The repairs after that complete route can leave overflow of their own: in the twelfth
+# run (4abbf0a) its antenna repair put in 1,766 diodes and 500 jumpers, the electrical
+# repair 121 buffers after them, and the incremental route left 35 overflows in 7 routing
+# cells at the north-west corner of u_bitbuf/u_ram_0. The complete route and its repairs
+# run again while overflow remains, since a second round finds little left to add.
+set round 0
+while {$overflow > 0 && $round < 2} {
+  incr round
+  puts "report: 10_global_route incremental_overflow $overflow round $round"
   trunk_rule on
   estimate_parasitics -global_routing
   clock_report 10_global_route_repaired
