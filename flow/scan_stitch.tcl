@@ -1,7 +1,7 @@
 # SCAN CHAINS
-# Flops are ordered along a serpentine of horizontal stripes, core flops first, and cut
-# into chains of equal length. The pixel flops close the last chains behind a lockup
-# latch, because in shift they run on their own branch of the clock tree.
+# Flops are sorted by height, core flops first, and cut into chains of equal length, so
+# that each chain holds a band across the block. The pixel flops close the last chains
+# behind a lockup latch, because in shift they run on their own branch of the clock tree.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stripe [expr {round($scan_stripe_height * $dbu)}]
@@ -13,9 +13,7 @@ set pixel_order {}
 foreach inst [$block getInsts] {
   if {![regexp {__se?df} [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
-  set row [expr {$y / $stripe}]
-  set key [expr {$row % 2 ? -$x : $x}]
-  set entry [list $row $key [$inst getName] $inst]
+  set entry [list $y $x [$inst getName] $inst]
   if {[dict exists $pixel_flops [$inst getName]]} {
     lappend pixel_order $entry
   } else {
@@ -70,10 +68,49 @@ set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
 set latches 0
 set lengths {}
 
+# Each chain snakes across its band in an even number of stripes, east first, so that
+# both its ends lie near the west edge, where its scan_in and scan_out pins are. Cut
+# from one serpentine over the whole block, chain 4 of the thirteenth run started at
+# u_reorder/u_write, 3.45 mm from its pin, and its scan_in path missed the functional
+# clock by 0.257 ns at the global route. The pixel flops keep their place behind the
+# core flops.
+proc band_order {flops} {
+  global stripe
+  if {[llength $flops] < 2} { return $flops }
+  set heights {}
+  foreach flop $flops { lappend heights [lindex [$flop getLocation] 1] }
+  set bottom [tcl::mathfunc::min {*}$heights]
+  set height [expr {[tcl::mathfunc::max {*}$heights] - $bottom + 1}]
+  set stripes [expr {2 * max(1, round($height / (2.0 * $stripe)))}]
+  set rows [lrepeat $stripes {}]
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set row [expr {min($stripes - 1, int(($y - $bottom) * $stripes / $height))}]
+    lset rows $row [concat [lindex $rows $row] [list [list $x [$flop getName] $flop]]]
+  }
+  set order {}
+  for {set row 0} {$row < $stripes} {incr row} {
+    set direction [expr {$row % 2 ? "-decreasing" : "-increasing"}]
+    foreach entry [lsort -integer $direction -index 0 [lsort -index 1 [lindex $rows $row]]] {
+      lappend order [lindex $entry 2]
+    }
+  }
+  return $order
+}
+
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $total / $scan_chains}]
   set last [expr {($chain + 1) * $total / $scan_chains - 1}]
-  set flops [lrange $sorted $first $last]
+  set core_part {}
+  set pixel_part {}
+  foreach flop [lrange $sorted $first $last] {
+    if {[dict exists $pixel_flops [$flop getName]]} {
+      lappend pixel_part $flop
+    } else {
+      lappend core_part $flop
+    }
+  }
+  set flops [concat [band_order $core_part] [band_order $pixel_part]]
 
   # A chain must not end on a synchronizer's first stage, so such a flop trades places
   # with the one before it.
