@@ -385,6 +385,22 @@ SRAMs' typical Liberty view are estimates.
      - 35 at the start
      - 0 router violations, 2 antenna nets routed; 0 in the ECO route
      - 845,730 of cells, 49.15%
+   * - ``closure_chain_eighth.rst``, thirteenth run (RTL of 2a322b8), global route at f9bdd8b
+     - global route, both modes; gate missed on setup (one scan path) and slew
+     - -0.257 (global route estimate)
+     - -0.257
+     - 0.156
+     - 0 (123 before the stage's second complete route)
+     - not routed
+     - 834,338 of cells, 49.00%
+   * - ``closure_chain_eighth.rst``, thirteenth run routed under ``ROUTE_GATE=measure``, ECO stage at a8f0166
+     - final; sign-off of every layout and timing group (slack fails on one scan path; antenna open; DRC, LVS not finished)
+     - -0.544 (``scan_in[4]``, sign-off); +0.106 on every other path (flow extraction)
+     - -0.544
+     - 0.182 (sign-off)
+     - 0 at the start
+     - 0 router violations, 4 antenna nets; 0 in the ECO route
+     - 836,506 of cells, 49.03%
 
 The slacks at placement use parasitics estimated from the placement, and the
 SRAM paths rest on the typical view, so they are estimates. ``clk_pix`` had

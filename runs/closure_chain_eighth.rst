@@ -1,0 +1,268 @@
+Closure chain: the thirteenth run, on the repaired timing register
+==================================================================
+
+This record follows ``closure_chain_seventh.rst``. The RTL changed once
+(2a322b8): ``active_timing`` in ``vdec_reorder_write`` has no reset any more,
+because a core reset during a timing update could let an idle display load the
+reset timing. The layout of the twelfth run no longer matches the RTL, so the
+chain was run again from synthesis, with the global route stage of f9bdd8b and
+the ECO stage of a8f0166.
+
+Synthesis to the clock tree
+---------------------------
+
+Synthesis gave 70,029 cells (70,075 at 84bbf85). The stages up to the tree
+are the same scripts as in the twelfth run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at ss
+     - hold at ff
+     - utilization
+   * - global placement
+     - -0.124 ns
+     - +0.058 ns
+     - 45.86%
+   * - repair
+     - +0.260 ns
+     - +0.139 ns
+     -
+   * - detailed placement
+     -
+     -
+     - 46.28%
+   * - clock tree
+     - -0.591 ns
+     - +0.115 ns
+     - 48.43%
+
+At the tree the arrival spread was 0.214 and 0.215 ns at ss, and the worst
+register clock pin 0.202 ns at ss.
+
+Global route
+------------
+
+In the twelfth run the repairs after the last complete route (1,766 diodes,
+500 jumpers, then 121 buffers) left 35 overflows at the north-west corner of
+``u_bitbuf/u_ram_0``, which the incremental route does not clear. The stage
+now routes the whole design again, with its balance check and repairs, while
+overflow remains, at most twice (f9bdd8b). In this run the repairs after the
+second complete route left 123 overflows; one more round ended with none:
+
+::
+
+  report: 10_global_route second_overflow 0
+  report: 10_global_route incremental_overflow 123 round 1
+  report: 10_global_route rerouted_spread_slow 0.449 0.289
+  report: 10_global_route overflow 0
+  report: 10_global_route trunks_off_layers 35
+
+The gate was met on overflow, hold and every clock figure, and missed on setup
+and on 42 slew pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the routing gate
+     - gate
+     - twelfth run
+     - thirteenth run
+   * - overflow
+     - 0
+     - 35
+     - 0
+   * - setup at ss
+     - +0.15 ns
+     - +0.116 ns
+     - -0.257 ns
+   * - slew pins
+     - 0
+     - 22
+     - 42
+   * - capacitance pins
+     - 0
+     - 0
+     - 0
+   * - antenna nets
+     - not gated
+     - 17
+     - 14
+   * - hold at ff, func / shift
+     - +0.10 ns
+     - +0.142 / +0.121 ns
+     - +0.156 / +0.156 ns
+   * - arrival spread at ss, ``clk_core`` / ``clk_pix``
+     - 0.45 ns
+     - 0.325 / 0.219 ns
+     - 0.418 / 0.293 ns
+   * - register clock pin at ss
+     - 0.215 ns
+     - 0.203 ns
+     - 0.183 ns
+   * - trunk nets with guides off met3 and met4
+     - not gated
+     - 163
+     - 35
+
+The one setup miss is a scan path timed at the functional clock: ``scan_in[4]``
+to the scan data pin of ``u_reorder/u_write/completed_count[11]``, the first
+flop of chain 4, 3.45 mm from its pin. The path has 8 ns of input delay, six
+``buf_16`` repeaters and a 0.91 ns setup time on the scan data pin at ss, and
+misses by 0.257 ns. The kit's scan flops have no condition on that check, so
+sign-off's functional mode times it as well. The chains are cut from one
+serpentine over the whole block, so a chain's ends can lie anywhere.
+
+Of the 42 slew pins, 12 are on the net of a detour buffer (``buf_4``, 0.31 pF
+to pins 700 um away, 1.41 ns), one is a repeater net at the same corner of
+``u_bitbuf/u_ram_0`` (0.84 ns), and the rest are on two nets of transform lane
+3 at 0.79 to 0.80 ns. The repairs buffer along the Steiner tree of a net's pins
+and do not see where the route took it. A probe on this database replaced the
+drivers of these nets by the strongest cell of their family and left no slew
+pin; the ECO stage does this on the routed parasitics since a8f0166.
+
+The run was routed under ``ROUTE_GATE=measure`` (11 threads), since the gate
+missed on setup and slew only and both have a repair after routing.
+
+Detailed route
+--------------
+
+The detailed route took 1 hour 11 minutes on 11 threads and reached 0
+violations. Its antenna rounds found 105, 11 and 3 nets and put in 657, 77
+and 26 diodes, and left 4 nets over the ratio:
+
+::
+
+  [INFO ANT-0002] Found 105 net violations.
+  [INFO GRT-0015] Inserted 657 diodes.
+  [INFO ANT-0002] Found 11 net violations.
+  [INFO GRT-0015] Inserted 77 diodes.
+  [INFO ANT-0002] Found 3 net violations.
+  [INFO GRT-0015] Inserted 26 diodes.
+  [INFO ANT-0002] Found 4 net violations.
+  report: 11_detail_route antenna_nets 4
+  report: 11_detail_route router_violations 0
+
+ECO stage
+---------
+
+The ECO stage (a8f0166) took 10 minutes on 11 threads. On the kit's extraction
+of the routed database, setup stood at -0.426 ns and 89 pins were over the
+slew limit at ss. The repair and the new driver step (7 drivers replaced by
+the strongest cell of their family) cleared every slew pin, and the route of
+the 45 changed nets left no violation and no net in pieces:
+
+::
+
+  report: 12_eco before setup_slack -0.426 hold_slack_fast 0.151 hold_slack_slow 0.552 slew_violations 89 capacitance_violations 0
+  report: 12_eco slow_net_drivers_upsized 7
+  report: 12_eco cells_added 5 cells_resized 11 cells_moved 0 cells_removed 0 changed_nets 45
+  report: 12_eco route_round nets 45 held 4259 wires_copied 95 router_violations 0 seconds 298
+  report: 12_eco after slew_violations 0 capacitance_violations 0
+  report: 12_eco setup_slack_clk_core -0.543
+  report: 12_eco hold_slack_fast 0.151
+
+The one setup endpoint below zero is the scan path from ``scan_in[4]`` at
+-0.543 ns, whose capture clock arrives 1.21 ns ahead of the port registers'
+mean. The next worst path, in transform lane 2, has +0.106 ns. A change of
+cells cannot recover the 3.3 ns of wire and repeaters, so the fix is in the
+scan stitch (41a0107, from the fourteenth run on), which puts every chain's
+ends near the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the ECO stage, flow extraction
+     - twelfth run
+     - thirteenth run
+   * - setup at ss
+     - +0.071 ns
+     - -0.543 ns (one scan path), +0.106 ns on every other path
+   * - hold at ff
+     - +0.121 ns
+     - +0.151 ns
+   * - slew pins at ss
+     - 76
+     - 0
+   * - capacitance pins at ss
+     - 1
+     - 0
+   * - arrival spread at ss, ``clk_core`` / ``clk_pix``
+     - 0.462 / 0.257 ns
+     - 0.508 / 0.314 ns
+
+Sign-off of the thirteenth run
+------------------------------
+
+The final stage made the final database and GDS, and ``signoff run
+signoff/vdec.toml --only`` with every layout and timing group ran on them:
+
+::
+
+  OPEN  antenna      0 of 1 items passed, 113 s
+  PASS  placement    4 of 4 items passed, 153 s
+  PASS  grid         7 of 7 items passed, 240 s
+  PASS  power        4 of 4 items passed, 263 s
+  PASS  macros       7 of 7 items passed, 265 s
+  PASS  parasitics   3 of 3 items passed, 440 s
+  FAIL  electrical   19 of 20 items passed, 440 s
+          fail pending/*: nothing fails under the pending row vdec:electrical: remove the row
+  FAIL  slack        44 of 45 items passed, 441 s
+          fail setup/func/ss_100C_1v60: -0.54375 ns (at least 0), scan_in[4] to u_reorder/u_write/completed_count[11]$_DFFE_PN0P_/SCD; 1 of 18354 endpoints miss, by 0.5437 ns in all
+  PASS  corners      12 of 12 items passed, 441 s
+  PASS  clocks       13 of 13 items passed, 618 s
+  PASS  exceptions   3 of 3 items passed, 618 s
+  PASS  constrained  19 of 19 items passed, 618 s
+  PASS  sdc          23 of 23 items passed, 618 s
+  PASS  ir           2 of 2 items passed, 628 s
+  PASS  routing      6 of 6 items passed, 738 s
+
+The electrical group has no miss at any corner in either mode (worst slew
+0.647 ns at an SRAM address pin, worst capacitance 22.98 fF at an SRAM read
+data pin), so its pending row is gone. The sign-off's functional mode times
+the scan data pins as the flow does, and the ``scan_in[4]`` path is the one
+slack miss, with hold at +0.182 ns at ff. The antenna group finds the 4 nets
+that the detailed route left: ``u_recon/net12332`` at 404 on met2, a clock
+leaf of ``u_parser`` at 425, ``u_reorder/net16376`` at 674 and the scan enable
+net ``scan_enable_2_16`` at 2,019, all on met1.
+
+The project's checks on the same final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - twelfth run
+     - thirteenth run
+   * - arrival spread at ss (``make check-skew``)
+     - 0.484 / 0.257 ns
+     - 0.508 / 0.314 ns, pass
+   * - worst clock pin at ss (``make check-clock-slew``)
+     - 0.311 ns
+     - 0.319 ns, pass
+   * - worst register under a gate (``make check-gate-radius``)
+     - 129.7 um
+     - 140.9 um over 503 gates, pass
+   * - trunk wire at the rule (``make check-trunks``)
+     - 69.14% (87.01% away from pins)
+     - 72.52% (89.47% away from pins), fail
+   * - utilization at detailed placement (``make check-utilization``)
+     - not run
+     - 47.12%, pass
+   * - scan shift through every chain of the final netlist (``make scan-shift``)
+     - not run
+     - 8 chains of 1,083 and 1,084 flops shift as traced in 2,268 cycles, pass
+
+The layout picture ``routed_a8f0166.png`` is the routed database after the ECO
+stage, drawn by ``flow/picture.py`` (the final database's own picture shows
+only the fill).
+
+What was not run
+----------------
+
+The DRC and LVS groups were started on the final database in a run of their
+own, and the lock, function, equivalence, crossing and record groups were not
+run on it. The fourteenth run (scan stitch of 41a0107) was started from global
+placement in a second checkout and had not reached its routing gate when this
+record was written.
