@@ -258,11 +258,41 @@ The layout picture ``routed_a8f0166.png`` is the routed database after the ECO
 stage, drawn by ``flow/picture.py`` (the final database's own picture shows
 only the fill).
 
+The DRC and LVS groups ran on the same final database in a run of their own
+(``--only drc,lvs``). Both pass, and each failed only on its pending row,
+which cited the eleventh run's short and is removed:
+
+::
+
+  FAIL  lvs          10 of 11 items passed, 1057 s
+          fail pending/*: nothing fails under the pending row vdec:lvs: remove the row
+  FAIL  drc          3 of 4 items passed, 1754 s
+          fail pending/*: nothing fails under the pending row vdec:drc: remove the row
+
+LVS compared 632,873 instances, 96,253 nets and 155 ports with no short or
+open, and DRC ran 236 KLayout rules. The SRAMs are black boxes to both, and
+density was not checked.
+
+Views and integration trial
+---------------------------
+
+``make views`` wrote the hand-off views of the thirteenth run's final database,
+and ``make integration-trial`` took them into its test top. All 19 checks
+pass. The 64 ``clk_pix`` clock-to-output arcs that were 0.052 ns late on the
+eighth run's views now deviate by at most 0.007 ns, since this run has the
+``clk_pix`` port buffer:
+
+::
+
+  integration_trial: PASS timing slow setup arcs: 44 arcs, worst deviation +0.002 ns (scan_in[5] to clk_core) against 0.050 ns
+  integration_trial: PASS timing slow hold arcs: 42 arcs, worst deviation -0.011 ns (in_valid to clk_core) against 0.050 ns
+  integration_trial: PASS timing slow clock-to-output arcs: 93 arcs, worst deviation -0.007 ns (pix_hsync to clk_pix) against 0.050 ns
+  integration_trial: PASS
+
 What was not run
 ----------------
 
-The DRC and LVS groups were started on the final database in a run of their
-own, and the lock, function, equivalence, crossing and record groups were not
-run on it. The fourteenth run (scan stitch of 41a0107) was started from global
+The lock, function, equivalence, crossing and record groups were not run on
+the thirteenth run's final database. The fourteenth run (scan stitch of 41a0107) was started from global
 placement in a second checkout and had not reached its routing gate when this
 record was written.

@@ -4,11 +4,11 @@ Kamakura-VDEC (`vdec`) is the compressed-video decoder of an automotive display 
 
 ![Routed layout of vdec](runs/routed_a8f0166.png)
 
-The block is not signed off. The RTL was frozen at 84bbf85, and 2a322b8 changed it once: the core side's video timing register has no reset, so that a core reset during a timing update cannot send the reset timing to the display. The outline of 3,417 x 2,278 um is fixed. The flow is one chain: placement, clock tree, global route with repair and a routing gate, one detailed route, one ECO stage and the final stage. The thirteenth run of the chain is the first on the repaired RTL (stage scripts of a8f0166, routed under `ROUTE_GATE=measure`; runs/closure_chain_eighth.rst), and the table below is from its sign-off. Every sign-off group that ran passes except three: setup in func at ss misses by 0.544 ns on one scan input path (`scan_in[4]` to the head of chain 4, 3.45 mm away), 4 nets are over the antenna ratio, and the DRC and LVS groups have not finished. The scan stitch of 41a0107 puts every chain's ends near the west edge for the next run. The layout picture is the thirteenth run's routed database after the ECO stage.
+The block is not signed off. The RTL was frozen at 84bbf85, and 2a322b8 changed it once: the core side's video timing register has no reset, so that a core reset during a timing update cannot send the reset timing to the display. The outline of 3,417 x 2,278 um is fixed. The flow is one chain: placement, clock tree, global route with repair and a routing gate, one detailed route, one ECO stage and the final stage. The thirteenth run of the chain is the first on the repaired RTL (stage scripts of a8f0166, routed under `ROUTE_GATE=measure`; runs/closure_chain_eighth.rst), and the table below is from its sign-off. Every sign-off group that ran passes, DRC and LVS among them, except two: setup in func at ss misses by 0.544 ns on one scan input path (`scan_in[4]` to the head of chain 4, 3.45 mm away), and 4 nets are over the antenna ratio. The scan stitch of 41a0107 puts every chain's ends near the west edge for the next run. The layout picture is the thirteenth run's routed database after the ECO stage.
 
 ## Targets and results
 
-Sign-off figures are from `signoff run signoff/vdec.toml --only` every layout and timing group (slack, electrical, antenna, clocks, routing, placement, macros, grid, ir, power, sdc, constrained, exceptions, corners, parasitics) on the final database of the thirteenth run of the chain, made by the final stage of a8f0166 (runs/closure_chain_eighth.rst). The function groups (bench, coverage, mutants) are from the run on the repaired RTL at 2a322b8. Own-check figures are from the project's scripts on the same final database.
+Sign-off figures are from `signoff run signoff/vdec.toml --only` every layout and timing group (slack, electrical, antenna, clocks, routing, placement, macros, grid, ir, power, sdc, constrained, exceptions, corners, parasitics, and DRC and LVS in a run of their own) on the final database of the thirteenth run of the chain, made by the final stage of a8f0166 (runs/closure_chain_eighth.rst). The function groups (bench, coverage, mutants) are from the run on the repaired RTL at 2a322b8. Own-check figures are from the project's scripts on the same final database.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,7 +27,7 @@ Sign-off figures are from `signoff run signoff/vdec.toml --only` every layout an
 | clock gate radius (own check) | every register within 150 um of its gate | worst 140.9 um over 503 gates, passes | `make check-gate-radius`, thirteenth run |
 | clock trunks | all trunk wire on met3 and met4 at double width and spacing | 72.52% (89.47% away from pins) | `make check-trunks`, thirteenth run |
 | global route overflow | none | 0 at the end of the global route stage | thirteenth run |
-| routing, DRC and LVS | no violation | routing group passes (0 router violations); 4 antenna nets; DRC and LVS not finished | sign-off, thirteenth run |
+| routing, DRC and LVS | no violation | routing, DRC (236 KLayout rules, SRAMs as black boxes) and LVS (632,873 instances, 96,253 nets) pass; 4 antenna nets | sign-off, thirteenth run |
 
 Figures that rest on the SRAMs are estimates, because the SRAMs have a typical Liberty view only.
 
@@ -39,21 +39,21 @@ Closed:
 - The reference model, its self-test and the test cases.
 - The bench: 12 runs pass on the RTL at four lanes, with the registered `in_ready` checked in every run, and `reset_timing` sweeping a core reset over the whole video timing update (it fails at 6 of its 100 offsets on the RTL before 2a322b8). Coverage and mutants pass (three survivors, each shown to change nothing at the ports).
 - RTL freeze at 84bbf85, with the outline computed from the measured cell area, and one repair since (2a322b8, the video timing register kept through a core reset).
-- CI: 7 of 7 steps pass on a clean clone of f9bdd8b with an empty HOME, about 380 s on 11 cores.
+- CI: 7 of 7 steps pass on a clean clone of 008aa63 with an empty HOME, about 300 s on 8 cores.
 - The flow is one chain: placement, clock tree with gate clones, global route with repair in both modes and a routing gate, one detailed route, one ECO stage and the final stage. Its eighth, eleventh and thirteenth runs passed through every stage and sign-off (runs/closure_chain_fourth.rst, runs/closure_chain_seventh.rst, runs/closure_chain_eighth.rst).
 - Clock tree on the thirteenth run's final database: arrival spread 0.508 and 0.314 ns at ss, every clock pin within 0.319 ns at ss, every register within 140.9 um of its gate, sign-off's clocks group passing.
 - Electrical rules on the thirteenth run's final database: no slew, capacitance or fanout miss at any corner in either mode. The ECO stage gives the drivers of nets still over the slew limit the strongest cell of their family (a8f0166).
 - Global route overflow: 0 in the thirteenth run, since the stage routes the whole design again while its last repairs leave overflow (f9bdd8b).
+- DRC and LVS on the thirteenth run's final database pass, with no short or open.
+- Hand-off views (`make views`) of the thirteenth run's final database, and the integration trial on them (`make integration-trial`): 19 of 19 checks pass, every timing arc of the model within 0.011 ns of the block's own timing (the `clk_pix` port buffer of 9c2caf3 is in this run). These views come from a database that is not signed off.
 
 Open:
 
 - Setup: one scan input path misses by 0.544 ns at ss in the thirteenth run, because chain 4 started 3.45 mm from `scan_in[4]`. The scan stitch of 41a0107 makes every chain a band that starts and ends near the west edge (chain heads within 2.61 mm of their pins, most within 0.5 mm, on the thirteenth run's placement); its run (the fourteenth) has not reached sign-off.
 - The routing gate: the thirteenth run missed it on that setup path and on 42 slew pins (both mended after routing) and was routed under `ROUTE_GATE=measure`, so a clean checkout's `make` stops at the gate.
 - Antennas: 4 nets left by the thirteenth run's detailed route (ratios 404 to 2,019 against 400), which the ECO stage's antenna round does not reach.
-- DRC and LVS: not finished on the thirteenth run's final database.
 - The ECO route can stop on DRT-1231 at pins of registers that it did not change. Its retry, which clears the wires of that cell's nets, served in the eighth run and left 460 violations in the seventh; no later run has met it.
 - Clock trunks: 72.52% of the trunk wire at the rule on the thirteenth run. The global route routes trunks at the default width, and the router keeps on met3 and met4 only the nets that it takes as clock trunks (35 trunk nets with guides off them in the thirteenth run).
-- The integration trial on the eighth run's views passes 18 of 19 checks, with 64 `clk_pix` clock-to-output arcs 0.052 ns late, since that run has no `clk_pix` port buffer; no views have been made from a later run.
 - `make signoff` has not run from a clean checkout on a closed chain, and release 1.0 has not been made.
 
 ## Documents
@@ -82,14 +82,14 @@ make signoff         # the full sign-off run and the project's own checks
 
 `make ci` runs the sign-off checks `lock`, `design`, `bench`, `mutants` and `coverage`, the flow through global placement (where the scan chains are stitched), the floorplan check and `signoff run --early` on the globally placed database, the four-state simulation with its self-test, and the model self-test. The flow runs on one half of the cores and the simulations on the other half. When both have ended, the two checks of the placed database get every core. Every step runs even when another fails. The log gives each step's output and time, and closes with the count of steps passed and failed.
 
-CI places without the timing-driven mode (`GLOBAL_PLACE=fast`), since none of its checks reads the placement's timing; the flow's own runs keep the mode. A CI run with an empty HOME on 11 cores from a clean clone of f9bdd8b passed all 7 steps:
+CI places without the timing-driven mode (`GLOBAL_PLACE=fast`), since none of its checks reads the placement's timing; the flow's own runs keep the mode. A CI run with an empty HOME on 8 cores from a clean clone of 008aa63 passed all 7 steps:
 
 | Step | Cores | Time (s) |
 |---|---|---|
-| `ci-place` (synthesis through global placement) | 6 | 273 |
-| `signoff-ci` | 5 | 229 |
-| `xcheck`, `xcheck-selftest`, `model-test` | 5 | 38 |
-| `check-floorplan` | 11 | 11 |
-| `early` | 11 | 89 |
+| `ci-place` (synthesis through global placement) | 4 | 193 |
+| `signoff-ci` | 4 | 200 |
+| `xcheck`, `xcheck-selftest`, `model-test` | 4 | 28 |
+| `check-floorplan` | 8 | 6 |
+| `early` | 8 | 69 |
 
 With the timing-driven mode, `ci-place` took 1,381 s of a 1,538 s run at e29d36e.
