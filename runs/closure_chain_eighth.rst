@@ -289,10 +289,25 @@ eighth run's views now deviate by at most 0.007 ns, since this run has the
   integration_trial: PASS timing slow clock-to-output arcs: 93 arcs, worst deviation -0.007 ns (pix_hsync to clk_pix) against 0.050 ns
   integration_trial: PASS
 
+Equivalence, crossings, structure and the RTL rules were run on the same
+database (``--only equiv,crossings,structure,rtl`` with the groups that need
+nothing else) and pass:
+
+::
+
+  PASS  structure    7 of 7 items passed, 28 s
+  PASS  equiv        6 of 6 items passed, 34 s
+  PASS  crossings    9 of 9 items passed, 54 s
+  PASS  rtl          7 of 7 items passed, 264 s
+
+Gate simulation (``--only gatesim``) passes all 24 items: the 12 bench runs on
+the synthesized netlist and on the final netlist.
+
 What was not run
 ----------------
 
-The lock, function, equivalence, crossing and record groups were not run on
-the thirteenth run's final database. The fourteenth run (scan stitch of 41a0107) was started from global
+The goals group reads figures of the bench and placement groups and reported
+an error in that split run, so it has not been judged. The record group and
+the lock comparison were not run on the thirteenth run's final database. The fourteenth run (scan stitch of 41a0107) was started from global
 placement in a second checkout and had not reached its routing gate when this
 record was written.

@@ -44,7 +44,7 @@ Closed:
 - Clock tree on the thirteenth run's final database: arrival spread 0.508 and 0.314 ns at ss, every clock pin within 0.319 ns at ss, every register within 140.9 um of its gate, sign-off's clocks group passing.
 - Electrical rules on the thirteenth run's final database: no slew, capacitance or fanout miss at any corner in either mode. The ECO stage gives the drivers of nets still over the slew limit the strongest cell of their family (a8f0166).
 - Global route overflow: 0 in the thirteenth run, since the stage routes the whole design again while its last repairs leave overflow (f9bdd8b).
-- DRC and LVS on the thirteenth run's final database pass, with no short or open.
+- DRC and LVS on the thirteenth run's final database pass, with no short or open, and so do equivalence with the RTL, gate simulation of the final netlist (12 bench runs), the crossing rules, structure and the RTL rules.
 - Hand-off views (`make views`) of the thirteenth run's final database, and the integration trial on them (`make integration-trial`): 19 of 19 checks pass, every timing arc of the model within 0.011 ns of the block's own timing (the `clk_pix` port buffer of 9c2caf3 is in this run). These views come from a database that is not signed off.
 
 Open:
