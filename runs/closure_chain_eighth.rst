@@ -303,11 +303,35 @@ nothing else) and pass:
 Gate simulation (``--only gatesim``) passes all 24 items: the 12 bench runs on
 the synthesized netlist and on the final netlist.
 
+Fourteenth run: global route
+----------------------------
+
+The fourteenth run takes the scan stitch of 41a0107 and starts from global
+placement (synthesis to scan insertion are the thirteenth run's, since their
+inputs did not change). It ran in a second checkout with its own build folder.
+The chains come out as in the trial (8 of 1,083 and 1,084 flops, one lockup
+latch), and the clock tree stage reached setup 0.000 ns at ss, where the
+thirteenth run had -0.591 ns on the scan path.
+
+The global route did not repeat the thirteenth run's: its first complete
+route left 623 overflows (0 in the thirteenth run), the repair session's
+complete route 488, and the incremental route after its repairs 1,199. A
+probe routed the stage's first database again with the same settings (451
+overflows) and wrote the congestion report. The overflow lies in one region:
+horizontal edges in the channel between the two ``u_bitbuf`` macros and at
+its east mouth (x 400 to 1,000 um, y 1,000 to 1,400 um), and vertical edges
+west of and over the lower bit buffer macro (x 400 to 600 um, y 400 to
+1,000 um). Most edges are one track over (capacity 16, usage 17). This is
+the corner that overflowed in the eleventh and twelfth runs; the channel is
+routed at its limit, so small changes of placement decide whether it
+overflows.
+
 What was not run
 ----------------
 
 The goals group reads figures of the bench and placement groups and reported
 an error in that split run, so it has not been judged. The record group and
-the lock comparison were not run on the thirteenth run's final database. The fourteenth run (scan stitch of 41a0107) was started from global
-placement in a second checkout and had not reached its routing gate when this
-record was written.
+the lock comparison were not run on the thirteenth run's final database.
+
+The fourteenth run had not finished its global route stage when this record
+was written, so it has no routing gate figures, detailed route or sign-off.
