@@ -196,6 +196,24 @@ foreach {kind names} [list added $added resized $resized moved $moved] {
 close $channel
 puts "report: 12_eco cells_added [llength $added] cells_resized [llength $resized] cells_moved [llength $moved] cells_removed $removed changed_nets [llength $changed_nets]"
 
+# ANTENNA NETS OF THE DETAILED ROUTE
+# The detailed route's antenna rounds left 4 nets over the ratio in the thirteenth run,
+# and the antenna round of this stage saw only the nets that it changed. Every net over
+# the ratio on the routed database joins the change set, clock nets aside, so that it is
+# routed again and takes diodes.
+set candidates {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $clock_kinds [$net getName]]} continue
+  lappend candidates $net
+}
+set routed_antenna 0
+foreach net [antenna_nets $candidates $flow_dir/12_eco.routed_antenna.rpt] {
+  if {$net in $changed_nets} continue
+  lappend changed_nets $net
+  incr routed_antenna
+}
+puts "report: 12_eco routed_antenna_nets $routed_antenna"
+
 # A leaf net goes along with a register that legalization moved. Any other clock net
 # that changed stops the stage.
 set changed_clocks {}
