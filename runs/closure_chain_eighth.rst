@@ -273,6 +273,29 @@ LVS compared 632,873 instances, 96,253 nets and 155 ports with no short or
 open, and DRC ran 236 KLayout rules. The SRAMs are black boxes to both, and
 density was not checked.
 
+Antenna nets of the detailed route in the ECO stage
+---------------------------------------------------
+
+The ECO stage now adds every net that the detailed route left over the
+antenna ratio to its change set, clock nets aside (704c7fe). A probe ran the
+whole stage with it on the thirteenth run's routed database, in a folder of
+its own on 8 threads:
+
+::
+
+  report: 12_eco routed_antenna_nets 3
+  report: 12_eco antenna_round 1 nets 3 diode_nets 6
+  report: 12_eco antenna_round 2 nets 1 diode_nets 2
+  report: 12_eco antenna_round 3 nets 1 diode_nets 2
+  report: 12_eco antenna_nets 1
+  report: 12_eco router_violations 0
+
+``u_recon/net12332`` and ``scan_enable_2_16`` are mended, and
+``u_reorder/net16376`` and the clock leaf of ``u_parser`` are left. Timing,
+slew and the clock figures came out as in the stage without the change, and
+the stage took 28 minutes instead of 10. The probe's database did not go
+through the final stage or sign-off.
+
 Views and integration trial
 ---------------------------
 
