@@ -401,6 +401,14 @@ SRAMs' typical Liberty view are estimates.
      - 0 at the start
      - 0 router violations, 4 antenna nets; 0 in the ECO route
      - 836,506 of cells, 49.03%
+   * - ``closure_chain_eighth.rst``, fourteenth run (scan stitch of 41a0107), from global placement
+     - clock tree; global route stage not finished
+     - 0.000 (clock tree estimate)
+     - 0.000
+     - 0.173 (clock tree)
+     - 623 at the first complete route, 1,199 after the repair session's repairs
+     - not routed
+     - 814,307 of cells at the clock tree
 
 The slacks at placement use parasitics estimated from the placement, and the
 SRAM paths rest on the typical view, so they are estimates. ``clk_pix`` had
