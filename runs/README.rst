@@ -406,7 +406,7 @@ SRAMs' typical Liberty view are estimates.
      - 0.000 (clock tree estimate)
      - 0.000
      - 0.173 (clock tree)
-     - 623 at the first complete route, 1,199 after the repair session's repairs
+     - 623 at the first complete route, 1,199 and 1,686 after the two rounds of repairs
      - not routed
      - 814,307 of cells at the clock tree
 

@@ -338,8 +338,21 @@ thirteenth run had -0.591 ns on the scan path.
 
 The global route did not repeat the thirteenth run's: its first complete
 route left 623 overflows (0 in the thirteenth run), the repair session's
-complete route 488, and the incremental route after its repairs 1,199. A
-probe routed the stage's first database again with the same settings (451
+complete route 488, and the incremental route after its repairs 1,199. The
+rounds of complete route and repairs that follow did not converge: after each
+complete route the ``clk_core`` arrival spread at ss stood at 1.794 and 1.712
+ns (the balance's aim is 0.45 ns), and the second round's incremental route
+left 1,686 overflows:
+
+::
+
+  report: 10_global_route second_overflow 488
+  report: 10_global_route incremental_overflow 1199 round 1
+  report: 10_global_route rerouted_spread_slow 1.794 0.261
+  report: 10_global_route incremental_overflow 1686 round 2
+  report: 10_global_route rerouted_spread_slow 1.712 0.247
+
+A probe routed the stage's first database again with the same settings (451
 overflows) and wrote the congestion report. The overflow lies in one region:
 horizontal edges in the channel between the two ``u_bitbuf`` macros and at
 its east mouth (x 400 to 1,000 um, y 1,000 to 1,400 um), and vertical edges
@@ -357,4 +370,6 @@ an error in that split run, so it has not been judged. The record group and
 the lock comparison were not run on the thirteenth run's final database.
 
 The fourteenth run had not finished its global route stage when this record
-was written, so it has no routing gate figures, detailed route or sign-off.
+was written (its second round of repairs was running), so it has no routing
+gate figures, detailed route or sign-off. With this overflow and spread it
+would not meet the gate.

@@ -49,7 +49,7 @@ Closed:
 
 Open:
 
-- Setup: one scan input path misses by 0.544 ns at ss in the thirteenth run, because chain 4 started 3.45 mm from `scan_in[4]`. The scan stitch of 41a0107 makes every chain a band that starts and ends near the west edge (chain heads within 2.61 mm of their pins, most within 0.5 mm, on the thirteenth run's placement); its run (the fourteenth) has not reached sign-off, and its global route overflows in the channel between the two bit buffer SRAMs (623 at the first complete route, 0 in the thirteenth run), the corner that overflowed in the eleventh and twelfth runs.
+- Setup: one scan input path misses by 0.544 ns at ss in the thirteenth run, because chain 4 started 3.45 mm from `scan_in[4]`. The scan stitch of 41a0107 makes every chain a band that starts and ends near the west edge (chain heads within 2.61 mm of their pins, most within 0.5 mm, on the thirteenth run's placement); its run (the fourteenth) has not reached sign-off, and its global route overflows in the channel between the two bit buffer SRAMs (623 at the first complete route and 1,686 after the second round of repairs, against 0 in the thirteenth run), the corner that overflowed in the eleventh and twelfth runs.
 - The routing gate: the thirteenth run missed it on that setup path and on 42 slew pins (both mended after routing) and was routed under `ROUTE_GATE=measure`, so a clean checkout's `make` stops at the gate.
 - Antennas: 4 nets left by the thirteenth run's detailed route (ratios 404 to 2,019 against 400). Since 704c7fe the ECO stage routes such nets again with diodes, clock nets aside; a probe on the thirteenth run's routed database left 2 (one of them a clock leaf, which the stage does not reroute).
 - The ECO route can stop on DRT-1231 at pins of registers that it did not change. Its retry, which clears the wires of that cell's nets, served in the eighth run and left 460 violations in the seventh; no later run has met it.
